@@ -63,7 +63,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pin_placement.tcl
 
 # Scan
+# Chains follow position in windows of this width, and within a window the
+# flops of one clock gate after another (flow/scripts/scan_stitch.tcl).
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_GROUP_WINDOW = 20
 
 # Placement
 export PLACE_DENSITY = 0.60
