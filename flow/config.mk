@@ -101,6 +101,12 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
+# Route through remaining overflow and stop the detailed router after a set
+# number of iterations, so that a run reaches GDS and sign-off with its
+# misses listed. Either limit shows in the run's record when it binds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 24
+
 # Finishing
 # The fakeram macros have no layout of their own.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -80,12 +80,18 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair setup on the worst fifth of the failing endpoints
+# The clock gates now see their own early arrival, so the enable paths lose
+# the depth of the gated branch. A full repair of the placement's misses took
+# too long in the first pass, and the rest is left to the routed ECO stage.
+repair_timing_helper -setup -repair_tns 20
+report_worst_slack -max
+
 # Repair hold at both corners, with the delay cells
 # Most misses are scan hops between neighbouring flops on differently gated
 # branches, one or two buffers each. With buffers alone the repair stopped at
-# its buffer limit (RSZ-0060, 28,746 buffers, 28,715 endpoints). Setup is
-# left to the RTL changes: a repair of the worst tenth took 13 minutes for
-# -865 to -480 ps. Hold is repaired where setup fails too.
+# its buffer limit (RSZ-0060, 28,746 buffers, 28,715 endpoints). Hold is
+# repaired where setup fails too.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
