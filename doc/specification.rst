@@ -425,3 +425,31 @@ to those of the standard cells. The pins of both macro types are on their west
 edge, on M4, so the macros stand in mirrored pairs (MY beside R0) whose pin
 edges face a shared channel. The derived outline, rows, keep-outs and pin
 placement are in the floorplan section of the flow documentation.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``08ccbc2``, the last change to ``rtl/``. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, and the change and its reason are listed in the README.
+
+The outline follows from the frozen synthesis (``make synth``): 17,613 um2 of
+standard cells and 15,106 um2 of macros at the 52% starting utilization need
+a core of 62,922 um2. A 4:1 die with a 2.16 um margin on every side, its
+height rounded up to whole 1.08 um rows, is 514.08 x 128.52 um, and its core
+is 509.76 x 124.20 um (63,312 um2), so the design starts at 51.7%. The flow
+holds this outline fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 514.08 x 128.52 um
+   * - Core
+     - (2.16, 2.16) to (511.92, 126.36) um
+   * - Rows
+     - 115 of 1.08 um
+   * - Starting utilization
+     - 51.7%

@@ -40,7 +40,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Floorplan
-# The outline is derived from the synthesized area until RTL freeze, then fixed here.
+# The outline was derived from the frozen synthesis (specification, RTL freeze
+# and outline). outline.tcl derives it again and warns when they part.
+export DIE_AREA = 0 0 514.08 128.52
+export CORE_AREA = 2.16 2.16 511.92 126.36
 export START_UTILIZATION = 52
 export DIE_ASPECT_RATIO = 4
 export CORE_MARGIN = 2.16

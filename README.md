@@ -37,7 +37,7 @@ SRAMs' typical-only timing views are estimates.
 | Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.8% lines, 99.4% branches; 29 of 30, 18 of 20 in control | met |
 | Scan | 16 chains, none mixing clocks | 16 chains; shift simulation passes on the clock-tree database of the first full pass | met there |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the clock-tree netlists | met |
-| Outline | 4:1, 52% starting utilization | derived from synthesis; 514.08 x 128.52 um for `1cd8dd4` | not frozen |
+| Outline | 4:1, 52% starting utilization | 514.08 x 128.52 um die, 51.7% at the start, derived from the frozen synthesis | fixed |
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
 | Vt mix | SLVT at most 25% | 0% SLVT, 4.5% LVT on the clock-tree database | met there |
 | Clock tree | skew and insertion within the derived limits | clk insertion 964 ps, setup skew 481 ps at SS (first full pass) | open |
@@ -66,8 +66,13 @@ clock tree added 27,395 cells, mostly on scan hops between differently gated
 branches, and the clock tree misses its insertion and skew limits. On the staggered floorplan the UC collector's take decision misses by
 63 ps at global placement. The next
 steps are the floorplan near bank 0's channel macros, scan stitching within
-each gated branch, and the clock tree. The RTL is not frozen and the outline
-is still derived from synthesis. The block is not signed off.
+each gated branch, and the clock tree. The block is not signed off.
+
+RTL freeze: the RTL is frozen at commit `08ccbc2`, the last change to
+`rtl/`, and the outline is fixed from its synthesis (specification, RTL
+freeze and outline). An RTL change after the freeze needs a reason from a
+report, a review finding or a failing test, and is listed here. None has
+been made.
 `signoff/pending` lists the two throughput goals that the lock states at
 their 72-lane bounds, the routing miss and the clock tree check's figures.
 
