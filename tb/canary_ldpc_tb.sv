@@ -48,6 +48,8 @@ module canary_ldpc_tb;
   // Drive bench inputs this long after a clock edge, never on it
   localparam realtime DRIVE_DELAY = 0.1;
 
+  localparam realtime APB_PERIOD = 5.0;
+
   // Bound the fixed part of a decode: load to first read, drain, zero test,
   // saved-best copy and the output prefetch. Used only as a sanity margin.
   localparam int FIXED_LATENCY = 320;
@@ -147,8 +149,8 @@ module canary_ldpc_tb;
   initial begin
     #(1.3);
     forever begin
-      #(2.5) pclk = 1'b1;
-      #(2.5) pclk = 1'b0;
+      #(APB_PERIOD / 2.0) pclk = 1'b1;
+      #(APB_PERIOD / 2.0) pclk = 1'b0;
     end
   end
 

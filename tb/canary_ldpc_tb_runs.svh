@@ -400,6 +400,8 @@
     int loaded;
     int decoded;
     int streamed;
+    int pending_polls;
+    realtime pclk_edge;
     logic [31:0] data;
     watchdog_cycles = 25000;
     loaded = default_case(converged_one_list);
@@ -457,18 +459,43 @@
     send_codeword(kept);
     wait_delivered(40000);
 
-    // Keep it across the shortest reset, two clock edges just after a pclk edge,
-    // so that the APB side sees nothing of it unless the core asks for a copy.
+    // Keep it across the shortest reset, two clock edges placed so that the
+    // core's reset, from the third edge after rst_n falls to the edge after it
+    // ends, lies between two pclk edges. The APB side then sees nothing of the
+    // reset unless the core keeps asking for a copy.
+    if (4.0 * period_ns >= APB_PERIOD) begin
+      fail($sformatf("a short core reset at a %0.3f ns clock does not fit between two pclk edges", period_ns));
+    end
     @(posedge pclk);
+    pclk_edge = $realtime;
+    while ($realtime < pclk_edge + 1.5 * APB_PERIOD - 5.0 * period_ns) begin
+      @(posedge clk);
+    end
     #(DRIVE_DELAY);
     rst_n = 1'b0;
+    $display("short core reset under configuration %0d, %0.3f ns after a pclk edge", current_config,
+             $realtime - pclk_edge);
     repeat (2) @(posedge clk);
     @(negedge clk);
     #(DRIVE_DELAY);
     rst_n = 1'b1;
-    $display("short core reset under configuration %0d", current_config);
+
+    // Expect the resend to show in config_pending, then the configuration in the decode
     repeat (4) @(posedge pclk);
-    wait_config_taken();
+    pending_polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, data);
+      if (data[1]) begin
+        pending_polls++;
+      end
+    end while (data[1] && pending_polls < 200);
+    $display("config_pending read 1 on %0d polls after the short reset", pending_polls);
+    if (pending_polls == 0) begin
+      fail("config_pending never set after the short core reset");
+    end
+    if (data[1]) begin
+      fail("config_pending never cleared after the short core reset");
+    end
     send_codeword(kept);
     wait_delivered(40000);
     for (int field = 0; field < 14; field++) begin
