@@ -148,3 +148,39 @@ the testbench prints them (``test=NAME``).
        required; a wider posterior is left to the owners of the requirements.
      - The channel-map run record; the reset value is checked by
        ``test=apb``.
+
+Mutants that the bench cannot catch
+-----------------------------------
+
+The mutant check of the sign-off command (``make function``) leaves two
+mutants alive that no bench run can catch, because neither changes a port in
+any cycle. The arguments below were reasoned from the RTL and not proved. The
+sign-off command's own proof does not finish on the flat block, so both stay
+listed as survivors in its report. If you change the units named here, check
+that the argument still holds.
+
+The vote's unit load enable, ``assign_bias`` in ``canary_vote_bias.sv``, is
+the first (mutant 95 of the control draw). Stuck at 1, it makes the four bias
+units reload their candidate from the choice register and the ranked list in
+every cycle instead of once a trial. The units matter only while
+``lookup_valid`` is high, and that happens only at the first-touch channel
+reads of a trial decode. Every trial decode is started from ``TRIAL_CHECK`` at
+the edge that registers its choice, and its first lookup comes several cycles
+after both versions have loaded that choice into the units. Neither the choice
+nor the list changes until the trial ends, because the list changes only in
+the vote and the choice only at the next trial's setup. The extra loads during
+the vote, between trials and after a core reset (the choice register has no
+reset) therefore reach no lookup, and the bias mask is unchanged.
+
+The reset of ``read_pending`` in the SRAM wrapper ``canary_sram_64x256.sv`` is
+the second (mutant 8 of the draw over all modules). The draw places it in the
+high macro of posterior bank 1, but the argument holds for every instance.
+Without its reset, ``read_pending`` copies ``read_q`` on the first edge of a
+core reset, so a read in flight when the reset came still loads ``read_data``
+one edge later. The only change is the content of that register after the
+reset. Every reader of a wrapper's ``read_data`` (the decode pipeline, the
+copy and search walk with the syndrome copy, and the output stream) takes it
+only at a fixed distance after a read request of its own, and the same reset
+clears the valid flags that carry those requests. The first use after the
+reset is therefore the answer to a new read, which reloads ``read_data`` in
+both versions.
