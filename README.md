@@ -17,7 +17,7 @@ the run records in `runs/`.
 ## Targets and results
 
 Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit `c8765ca`. Timing at
+lock,design,bench,coverage,mutants` at commit `6bd8a74`. Timing at
 placement comes from global placement of commit `1cd8dd4` (record
 `runs/rtl_timing.rst`), at SS with the flow's placement parasitics and the
 outline held at 518.4 x 129.6 um, on the floorplan with stacked posterior
@@ -34,7 +34,7 @@ SRAMs' typical-only timing views are estimates.
 | Decode failure to final verdict | 56,000 cycles at 36 lanes (30,000 at 72) | 50,405 cycles | met at 36 lanes; the locked 30,000 is pending |
 | Lane count | 36 to 72, the count nearer 50,000 cells | 36 (120,444 cells against 127,342 at 72, trial synthesis) | set |
 | Standard cells | about 50,000 (150,000 allowed by the limits) | 112,887 after synthesis | over the plan, restated in the specification |
-| Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.8% lines, 99.4% branches; 29 of 30, 18 of 20 in control | met |
+| Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.8% lines, 99.4% branches; 29 of 30, 19 of 20 in control | met |
 | Scan | 16 chains, none mixing clocks | 16 chains; shift simulation passes on the clock-tree database of the first full pass | met there |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the clock-tree netlists | met |
 | Outline | 4:1, 52% starting utilization | derived from synthesis; 514.08 x 128.52 um for `1cd8dd4` | not frozen |
@@ -73,11 +73,11 @@ their 72-lane bounds, the routing miss and the clock tree check's figures.
 
 Known weaknesses: the block holds about 113,000 cells against the plan's
 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a wider decoder
-unless the channel scale is low (review finding D1); one mutant in the "all"
-draw survives (the macro wrappers' pending-read reset, which looks equivalent
-at the ports) and two in control (`assign_bias` stuck at 1 and the
-configuration crossing's capture inverted); control paths move by up to
-300 ps between placements; the two SRAM wrappers repeat each other.
+unless the channel scale is low (review finding D1); one mutant survives in
+each draw (a macro wrapper's pending-read reset, and `assign_bias` stuck at
+1), and the design review argues, without proof, that neither can reach a
+port; control paths move by up to 300 ps between placements; the two SRAM
+wrappers repeat each other.
 
 ## Building and testing
 
