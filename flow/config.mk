@@ -52,7 +52,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_placement.tcl
-export MACRO_CHANNEL_WIDE = 20
+export MACRO_CHANNEL_WIDE = 32
 export MACRO_CHANNEL_TALL = 12
 export CONTROL_WIDTH = 40
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -83,6 +83,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # then balances none of the gated branches (runs/first_full_pass.rst).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
+export CLOCK_GATE_REGION = 40
 export CLOCK_TAPS = 0
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_TRUNK_STEP = 60
@@ -109,6 +110,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # misses listed. Either limit shows in the run's record when it binds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 24
+
+# Repair the last setup and hold misses on the extracted routed wires, and
+# route the changed nets again
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 
 # Finishing
 # The fakeram macros have no layout of their own.
