@@ -80,11 +80,11 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup on the worst fifth of the failing endpoints
+# Repair setup on the worst twentieth of the failing endpoints
 # The clock gates now see their own early arrival, so the enable paths lose
 # the depth of the gated branch. A full repair of the placement's misses took
 # too long in the first pass, and the rest is left to the routed ECO stage.
-repair_timing_helper -setup -repair_tns 20
+repair_timing_helper -setup -repair_tns 5
 report_worst_slack -max
 
 # Repair hold at both corners, with the delay cells
