@@ -93,7 +93,10 @@ export CLOCK_TRUNK_STEP = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC = $(FLOW_ROOT)/constraints/canary_ldpc.func.sdc
-export HOLD_SLACK_MARGIN = 20
+# A scan hop from QN to the next SI has about 15 ps of hold slack at FF with
+# no skew at all, so a 20 ps margin sent nearly every hop to repair (21,076
+# endpoints on the first pass's tree). The routed ECO repairs what is left.
+export HOLD_SLACK_MARGIN = 5
 
 # Skip the flow's own metric reports, which take about five minutes a stage at
 # this size. The hooks print the slack of each stage instead.
