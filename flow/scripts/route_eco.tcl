@@ -15,6 +15,9 @@ proc netlist_snapshot {} {
   return [list $cells $nets]
 }
 
+# Keep the routed database as it was before the ECO
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
 # Extract the routed wires
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
