@@ -424,7 +424,7 @@ process, and a macro turned by 90 degrees would put its fins at right angles
 to those of the standard cells. The pins of both macro types are on their west
 edge, on M4, so the macros stand in mirrored pairs (MY beside R0) whose pin
 edges face a shared channel. The derived outline, rows, keep-outs and pin
-placement are in the floorplan section of the flow documentation.
+placement are in the floorplan section of the implementation flow document.
 
 RTL freeze and outline
 ----------------------

@@ -1,0 +1,154 @@
+Implementation flow
+===================
+
+Canary-LDPC is built flat with OpenROAD-flow-scripts for ASAP7. The settings
+are in ``flow/config.mk``, arranged by stage, and the project's own steps are
+hook scripts in ``flow/scripts`` that the flow sources at fixed points. You
+run the flow through the top-level ``Makefile`` (``make synth`` to ``make
+finish``), which passes the flow its work folder ``build/flow`` and the core
+count, and runs a stage again only when the contents of its inputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hooks
+     - What the project adds
+   * - Synthesis
+     - ``flow/synth/synth.tcl``
+     - clock gate wrappers mapped to ``ICGx1``, register copies kept
+   * - Floorplan
+     - ``outline.tcl``, ``scan_swap.tcl``, ``macro_placement.tcl``,
+       ``pdn.tcl``, ``pin_placement.tcl``
+     - fixed outline, scan flops, macro rows, supply grid, pin edges
+   * - Placement
+     - ``scan_stitch.tcl``, ``place_checks.tcl``, ``place_report.tcl``
+     - sixteen chains stitched after the first global placement
+   * - Clock tree
+     - ``clock_prepare.tcl``, ``post_cts.tcl``
+     - split clock gates, SRAM clocks on the register tree, setup and hold
+       repair
+   * - Routing
+     - ``route_repair.tcl``, ``route_eco.tcl``
+     - repair at global route, and the routed timing ECO
+   * - Finishing
+     - ``mesh_resistance.tcl``
+     - resistance of M8 and M9 for the final drop analysis
+
+Floorplan
+---------
+
+The outline is fixed from the frozen synthesis, as the specification derives
+it: a 514.08 x 128.52 um die with a 2.16 um margin round the core. The ten
+macros stand upright in two rows along the north and south core edges, and
+the 256x128 macros stand at the two short ends. Each pair of 64x256 macros
+faces a shared pin channel of 32 um, and the 256x128 pair one of 12 um. Pairs
+in one row are 12 um apart. Every macro has a 1.08 um keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Lower left (um)
+     - Orientation
+   * - ``u_check_state``
+     - ``fakeram_256x128``
+     - 42.16, 22.26
+     - MY
+   * - ``u_channel0``
+     - ``fakeram7_64x256``
+     - 97.29, 79.51
+     - MY
+   * - ``u_channel1``
+     - ``fakeram7_64x256``
+     - 162.54, 79.51
+     - R0
+   * - ``u_saved_best``
+     - ``fakeram7_64x256``
+     - 162.54, 2.16
+     - MX
+   * - ``u_posterior0.u_low``
+     - ``fakeram7_64x256``
+     - 207.79, 79.51
+     - MY
+   * - ``u_posterior0.u_high``
+     - ``fakeram7_64x256``
+     - 273.04, 79.51
+     - R0
+   * - ``u_posterior1.u_low``
+     - ``fakeram7_64x256``
+     - 318.29, 2.16
+     - R180
+   * - ``u_posterior1.u_high``
+     - ``fakeram7_64x256``
+     - 383.54, 2.16
+     - MX
+   * - ``u_sign0``
+     - ``fakeram_256x128``
+     - 465.40, 22.26
+     - MY
+   * - ``u_sign1``
+     - ``fakeram_256x128``
+     - 494.12, 22.26
+     - R0
+
+Posterior bank 1 stands one group east of bank 0, so that no column of the
+band is closed by macros in both rows. The pin channels were 20 um wide until
+a global route of the placed block found about 1,550 macro pins escaping
+through the channel of bank 0 (record ``runs/routed_pass.rst``).
+
+The LLR inputs are on the north edge over the channel macros, the decoded
+outputs on the south edge under saved-best, and APB, clocks, resets, test
+controls and scan on the west edge.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps run on M5 (0.12 um) and M6 (0.288 um) at a
+5.4 um pitch over cells and macros, and M8 and M9 form a mesh of 1.6 um straps
+at a 21.6 um pitch, whose M9 straps are the block's power pins. The stacks
+from M5 to M8 and from M8 to M9 use a cut pitch of 0.114 um, since the default
+via arrays break the via spacing rules there. The SRAMs' M4 rails are reached
+from the M5 straps.
+
+Scan
+----
+
+The floorplan stage swaps every flop for ``SDFH``. After the first global
+placement the flops are stitched into fifteen chains of the core clock and
+one of the APB clock. Each core chain takes a horizontal band of the block
+and runs east along its upper half and back west along its lower half.
+Along each half it visits windows of 20 um, and within a window it takes the
+flops of one clock gate after another, because a hop between differently
+gated branches needs hold delay once the tree is built. No chain ends on the
+first stage of a synchronizer. The chain order is written to
+``scan_chains.txt`` for the shift simulation.
+
+Clock tree
+----------
+
+Before the tree is built, the SRAM clock pins are taken off the clock, every
+clock gate of more than 128 flops is split into one copy for each 40 um by
+half-height region of its flops, the enables are buffered again and the
+gates are sized to ``ICGx5``. Clock wires are estimated as M5. After the tree,
+each SRAM clock pin joins the nearest leaf that clocks ungated flops, and the
+function-mode constraints are read again so that the port budgets count from
+the mean clock arrival.
+
+Setup is then repaired on the worst twentieth of the failing endpoints, and
+hold at both corners with a 5 ps margin, with the HB delay cells allowed. The
+hold false path from ``test_mode`` and ``scan_en`` is the flow's only
+exception beyond the constraints: both are constants in every sign-off mode.
+
+Routing
+-------
+
+Signals route on M2 to M7. At global route the project's repair fixes slew,
+capacitance and hold on the global routes' parasitics. Global route may end
+with overflow, and detailed route stops after 24 iterations, so that a run
+always reaches GDS and sign-off with its misses counted. After detailed
+routing the ECO stage extracts the routed wires, repairs setup on the worst
+tenth of the failing endpoints and then hold, unroutes every net whose pins
+changed and routes them again. It writes the routed database as it was
+before the ECO to ``5_2_route_before_eco.odb``.
