@@ -106,12 +106,14 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # Route through remaining overflow and stop the detailed router after a set
 # number of iterations, so that a run reaches GDS and sign-off with its
 # misses listed. Either limit shows in the run's record when it binds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Overflow fell little after the 15th of 30 iterations (234 to 182).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 24
 
 # Repair the last setup and hold misses on the extracted routed wires, and
