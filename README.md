@@ -8,81 +8,79 @@ variables that several of them name, biases their channel values and decodes
 again, for up to eight trials. The block is hardened flat on ASAP7 for a
 943 ps core clock, with ten SRAM macros and 36 check-node lanes.
 
-![Block after the clock tree, staggered posterior banks; global-route congestion in red](runs/first_full_pass_stagger.png)
+![Run B after the clock tree: macros dark grey, cells light grey, tiles still overflowing after global route in red](runs/routed_pass_grt.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
-the run records in `runs/`.
+`doc/interface.rst`, the implementation flow in `doc/flow.rst`, the review of
+the plan in `doc/design_review.rst`, the project's own sign-off scripts in
+`doc/signoff_scripts.rst`, and the run records in `runs/`.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit `6bd8a74`. Timing at
-placement comes from global placement of commit `1cd8dd4` (record
-`runs/rtl_timing.rst`), at SS with the flow's placement parasitics and the
-outline held at 518.4 x 129.6 um, on the floorplan with stacked posterior
-banks, and from commit `11724a9` on the current floorplan. Clock-tree, hold and routing figures come from the first full pass of
-the netlist of commit `f7eda69` (record `runs/first_full_pass.rst`), whose
-setup misses the RTL changes since have answered. Figures that rest on the
-SRAMs' typical-only timing views are estimates.
+The RTL is frozen at commit `08ccbc2`. Bench, coverage and mutant figures
+come from `signoff run --only lock,design,bench,coverage,mutants,goals` at
+commit `3cf61e6`. Placement, clock-tree and global-route figures come from
+run B of the routed pass (record `runs/routed_pass.rst`), whose flow settings
+are those of commit `e7ec48c`, at SS with the flow's placement or
+global-route parasitics. Figures that rest on the SRAMs' typical-only timing
+views are estimates.
 
 | Target | Specification | Result | State |
 | --- | --- | --- | --- |
-| Core clock (SS, 0.63 V, 100 C) | 943 ps | WNS -37 ps, TNS -282 ps at global placement with stacked banks (`1cd8dd4`); -63 ps, TNS -4,818 ps on the current staggered floorplan (`11724a9`), estimates | within 5% on the first floorplan, 6.6% on the current one; not routed |
+| Core clock (SS, 0.63 V, 100 C) | 943 ps | WNS -17.8 ps after placement; -18 ps after the tree's setup repair, -123 ps after hold repair (run B, flow estimates) | open, no extracted timing yet |
 | Iteration | 820 cycles at 36 lanes (420 at 72) | 772 cycles | met at 36 lanes; the locked 420 is pending |
 | Decode failure to first biased iteration | 256 cycles | 217 cycles | met |
 | Decode failure to final verdict | 56,000 cycles at 36 lanes (30,000 at 72) | 50,405 cycles | met at 36 lanes; the locked 30,000 is pending |
 | Lane count | 36 to 72, the count nearer 50,000 cells | 36 (120,444 cells against 127,342 at 72, trial synthesis) | set |
-| Standard cells | about 50,000 (150,000 allowed by the limits) | 112,887 after synthesis | over the plan, restated in the specification |
+| Standard cells | about 50,000 (150,000 allowed by the limits) | 112,887 after synthesis; 127,734 after the tree and hold repair (run B) | over the plan, restated in the specification |
 | Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.8% lines, 99.4% branches; 29 of 30, 19 of 20 in control | met |
-| Scan | 16 chains, none mixing clocks | 16 chains; shift simulation passes on the clock-tree database of the first full pass | met there |
-| Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the clock-tree netlists | met |
+| Scan | 16 chains, none mixing clocks | 16 chains; shift simulation passes on run B's clock-tree database | met there |
+| Reset | no control output unknown after reset | four-state simulation passes on run B's clock-tree database | met there |
 | Outline | 4:1, 52% starting utilization | 514.08 x 128.52 um die, 51.7% at the start, derived from the frozen synthesis | fixed |
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
-| Vt mix | SLVT at most 25% | 0% SLVT, 4.5% LVT on the clock-tree database | met there |
-| Clock tree | skew and insertion within the derived limits | clk insertion 964 ps, setup skew 481 ps at SS (first full pass) | open |
-| Hold (SS and FF) | no miss | WNS -83 ps after hold repair, flow estimate (commit `d709cfe`) | open |
-| Routing on M1 to M7 | no overflow, no DRC marker | global route overflow 2,642 at iteration 20 with staggered banks; detailed routing not started | open |
-| IR drop, power, DRC, LVS | see the requirements | not run, since there is no routed database | open |
+| Vt mix | SLVT at most 25% | 0% SLVT, 5.5% LVT on run B's clock-tree database | met there |
+| Clock tree | skew and insertion within the derived limits | clk insertion 783 ps, setup skew 264 ps, hold skew 149 ps at SS (run B) | open |
+| Hold (SS and FF) | no miss | +4.5 ps after repair with a 5 ps margin, flow estimate (run B) | open, no extracted timing yet |
+| Routing on M1 to M7 | no overflow, no DRC marker | global route overflow 192 after 15 iterations (run B) | open |
+| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on run B's clock-tree netlist | met there |
+| IR drop, power, DRC, LVS | see the requirements | not run, since no routed database has reached sign-off | open |
 
 ## Status
 
 Closed: the specification, the interface document and the review table; the
-code tables and the bit-exact reference model; the full RTL at 36 lanes with
-placed timing within 5% of the period on the floorplan of the trial netlist; the self-checking bench (eleven runs,
-every codeword compared with the model) with coverage and mutants in CI; the
-lane-count choice from the trial synthesis; the constraints for both modes;
-the flow through global placement in CI, with `signoff --early` and the
-floorplan and scan rules; the pin-access trial of the mirrored macro pairs;
-the project's own sign-off scripts (`doc/signoff_scripts.rst`); the netlist
-checks of the sign-off command (size, structure, equivalence, crossings and
-gate-level simulation pass on the placed netlist, `runs/netlist_checks.rst`).
+code tables and the bit-exact reference model; the full RTL at 36 lanes,
+frozen; the self-checking bench (eleven runs, every codeword compared with
+the model) with coverage and mutants in CI; the lane-count choice; the
+constraints for both modes; the flow through global placement in CI, with
+`signoff --early` and the floorplan and scan rules; the fixed outline; the
+project's own sign-off scripts; the sign-off command's netlist checks on the
+clock-tree netlist of run B.
 
-Open: global routing does not converge, so there is no routed database, GDS
-or whole sign-off run yet. Stacking the posterior banks in both macro rows
-left only M6 and a 31.7 um band for the east-west wires; staggering them cut
-the overflow from 33,289 to 2,642, but not to zero. Hold repair after the
-clock tree added 27,395 cells, mostly on scan hops between differently gated
-branches, and the clock tree misses its insertion and skew limits. On the staggered floorplan the UC collector's take decision misses by
-63 ps at global placement. The next
-steps are the floorplan near bank 0's channel macros, scan stitching within
-each gated branch, and the clock tree. The block is not signed off.
+Open: no routed database has reached the sign-off command yet, so there is
+no whole sign-off run, no GDS, and no DRC, LVS, power, IR drop or extracted
+timing. Run B's global route ends with 192 of overflow at posterior bank 0's
+pin channel and around saved-best. The clock tree misses its insertion and
+skew limits, and the hold repair costs about 100 ps of setup on paths
+between gated branches. The routed ECO stage is written but has not run. The
+block is not signed off. `signoff/pending` lists the two throughput goals
+that the lock states at their 72-lane bounds, the routing miss and the clock
+check's figures.
 
 RTL freeze: the RTL is frozen at commit `08ccbc2`, the last change to
 `rtl/`, and the outline is fixed from its synthesis (specification, RTL
 freeze and outline). An RTL change after the freeze needs a reason from a
 report, a review finding or a failing test, and is listed here. None has
 been made.
-`signoff/pending` lists the two throughput goals that the lock states at
-their 72-lane bounds, the routing miss and the clock tree check's figures.
 
-Known weaknesses: the block holds about 113,000 cells against the plan's
-50,000; the 7-bit posterior and 5-bit magnitudes diverge from a wider decoder
-unless the channel scale is low (review finding D1); one mutant survives in
-each draw (a macro wrapper's pending-read reset, and `assign_bias` stuck at
-1), and the design review argues, without proof, that neither can reach a
-port; control paths move by up to 300 ps between placements; the two SRAM
-wrappers repeat each other.
+Known weaknesses: the block holds about 128,000 cells after the tree against
+the plan's 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a
+wider decoder unless the channel scale is low (review finding D1); one
+mutant in the "all" draw survives (the macro wrappers' pending-read reset)
+and one in control (`assign_bias` stuck at 1), both argued in the design
+review to be unobservable at the ports, which was reasoned and not proved;
+control paths move by up to 300 ps between placements; the two SRAM wrappers
+repeat each other; one flop (`fifo_enable`) drives the enables of every FIFO
+clock gate copy across the band.
 
 ## Building and testing
 
