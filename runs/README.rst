@@ -136,3 +136,21 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 
      - 
      - 
+   * - Routed pass, run A (``routed_pass.rst``)
+     - ac2fc44
+     - global route, stopped in its second round
+     - -266
+     - 
+     - -97.7
+     - 211
+     - 
+     - 
+   * - Routed pass, run B (``routed_pass.rst``)
+     - e7ec48c
+     - global route
+     - -123
+     - 
+     - 4.5
+     - 192
+     - 
+     - 23,051
