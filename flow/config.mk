@@ -112,11 +112,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # Route through remaining overflow and stop the detailed router after a set
 # number of iterations, so that a run reaches GDS and sign-off with its
 # misses listed. Either limit shows in the run's record when it binds.
-# Overflow fell little after the 15th of 30 iterations (234 to 182). The
-# detailed router stops after 10 iterations, which brings a routed database
-# of this size within an afternoon, with its markers counted by sign-off.
+# Overflow fell little after the 15th of 30 iterations (234 to 182).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # Repair the last setup and hold misses on the extracted routed wires, and
 # route the changed nets again

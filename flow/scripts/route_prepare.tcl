@@ -12,17 +12,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Global route: non-default rules taken off $cleared nets"
-
-# Let every incremental route end with overflow too
-# The main route may end with overflow (GLOBAL_ROUTE_ARGS), but the flow's
-# incremental route after power recovery, and the repair's own, stop on any
-# overflow (GRT-0116) and lose the stage.
-if {[info commands global_route_checked] eq ""} {
-  rename global_route global_route_checked
-  proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    global_route_checked {*}$args
-  }
-}
