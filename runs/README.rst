@@ -146,7 +146,7 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 
      - 
    * - Routed pass, run B (``routed_pass.rst``)
-     - e7ec48c
+     - 3afc60d
      - global route
      - -123
      - 

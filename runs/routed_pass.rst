@@ -26,7 +26,7 @@ outline. Each ran on its own flow variant at a pinned thread count.
      - chains stitched by clock gate in 20 um windows; setup repair of the
        worst fifth after the tree
    * - B
-     - ``e7ec48c``
+     - ``3afc60d``
      - ``wide``, 6
      - as A, with 32 um pin channels for the 64x256 pairs, clock gates of
        more than 128 flops split by region, a 5 ps hold margin, the worst
@@ -229,7 +229,14 @@ flow now takes the tree's non-default rules off all 764 clock nets before
 global route (``route_prepare.tcl``) and stops the congestion iterations at
 15, where run B's overflow had nearly settled. Run B's global route was
 started again from its clock-tree database with these settings, at 14
-threads. It reached 1,386 of overflow at iteration 5, 410 at 10 and 221 at
+threads, with the ECO stage left out to save time:
+
+.. code-block:: sh
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+     LANES=36 NUM_CORES=14 FLOW_VARIANT=wide POST_DETAIL_ROUTE_TCL= finish
+
+It reached 1,386 of overflow at iteration 5, 410 at 10 and 221 at
 15, and ended with 192 (``GRT-0115``) after 21 minutes. The flow's
 incremental route after power recovery then stopped the stage on that
 overflow:
@@ -239,10 +246,20 @@ overflow:
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    Error: global_route.tcl, 121 GRT-0116
 
-The main route allowed overflow but the incremental ones did not, so the
-preparation hook now passes ``-allow_congestion`` to every incremental
-route. Of the last 192, 107 lie at posterior bank 0 (x = 240 to 320 um) and
-72 around saved-best and the channel macro above it (x = 160 to 200 um).
+The main route allows overflow but the incremental ones do not. A third
+start passed ``-allow_congestion`` to every incremental route from the
+preparation hook. It got past that route, with the same 192 of overflow, and
+then stopped on the parasitics estimate that follows:
+
+.. code-block:: text
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   Error: global_route.tcl, 121 EST-0005
+
+That change was taken back, so the flow's global route stage still stops
+while overflow remains, and no run has reached detailed routing. Of the last
+192, 107 lie at posterior bank 0 (x = 240 to 320 um) and 72 around
+saved-best and the channel macro above it (x = 160 to 200 um).
 
 In the picture the remaining overflow (red, from the router's last
 congestion report) lies along the pin edges of saved-best and the channel
@@ -251,12 +268,3 @@ placement of run B:
 
 .. image:: routed_pass_grt.png
    :alt: Run B after the clock tree, macros dark grey, cells light grey, overflowing tiles red
-
-The third start of run B's global route carried on to detailed routing and
-GDS, with the detailed router stopped at 10 iterations and the ECO stage left
-out, to reach sign-off within the session (commit ``e7ec48c``):
-
-.. code-block:: sh
-
-   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
-     LANES=36 NUM_CORES=14 FLOW_VARIANT=wide POST_DETAIL_ROUTE_TCL= finish

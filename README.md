@@ -21,7 +21,7 @@ The RTL is frozen at commit `08ccbc2`. Bench, coverage and mutant figures
 come from `signoff run --only lock,design,bench,coverage,mutants,goals` at
 commit `3cf61e6`. Placement, clock-tree and global-route figures come from
 run B of the routed pass (record `runs/routed_pass.rst`), whose flow settings
-are those of commit `e7ec48c`, at SS with the flow's placement or
+are those of commit `3afc60d`, at SS with the flow's placement or
 global-route parasitics. Figures that rest on the SRAMs' typical-only timing
 views are estimates.
 
@@ -56,10 +56,12 @@ constraints for both modes; the flow through global placement in CI, with
 project's own sign-off scripts; the sign-off command's netlist checks on the
 clock-tree netlist of run B.
 
-Open: no routed database has reached the sign-off command yet, so there is
-no whole sign-off run, no GDS, and no DRC, LVS, power, IR drop or extracted
-timing. Run B's global route ends with 192 of overflow at posterior bank 0's
-pin channel and around saved-best. The clock tree misses its insertion and
+Open: no run has reached detailed routing, so there is no routed database,
+no GDS and no whole sign-off run, and DRC, LVS, power, IR drop and extracted
+timing are not known. Run B's global route ends with 192 of overflow along
+the pin edges of posterior bank 0 and of saved-best, and the flow's global
+route stage then stops on that overflow in its own incremental route
+(GRT-0116). The clock tree misses its insertion and
 skew limits, and the hold repair costs about 100 ps of setup on paths
 between gated branches. The routed ECO stage is written but has not run. The
 block is not signed off. `signoff/pending` lists the two throughput goals
