@@ -144,11 +144,17 @@ exception beyond the constraints: both are constants in every sign-off mode.
 Routing
 -------
 
-Signals route on M2 to M7. At global route the project's repair fixes slew,
-capacitance and hold on the global routes' parasitics. Global route may end
-with overflow, and detailed route stops after 24 iterations, so that a run
-always reaches GDS and sign-off with its misses counted. After detailed
-routing the ECO stage extracts the routed wires, repairs setup on the worst
-tenth of the failing endpoints and then hold, unroutes every net whose pins
-changed and routes them again. It writes the routed database as it was
-before the ECO to ``5_2_route_before_eco.odb``.
+Signals route on M2 to M7. Before global route the tree's non-default rules
+are taken off the clock nets, because with overflow left after its
+iterations the router drops one clock net's rule at a time and starts all
+its iterations again. Global route runs 15 congestion iterations and may end
+with overflow, but the flow's own incremental route that follows does not
+allow it, so the stage stops while any overflow remains. At global route the
+project's repair fixes slew, capacitance and hold on the global routes'
+parasitics. Detailed route stops after 24 iterations.
+
+After detailed routing the ECO stage extracts the routed wires, repairs
+setup on the worst tenth of the failing endpoints and then hold, unroutes
+every net whose pins changed and routes them again. It writes the routed
+database as it was before the ECO to ``5_2_route_before_eco.odb``. No run has
+reached this stage yet.
