@@ -268,3 +268,37 @@ placement of run B:
 
 .. image:: routed_pass_grt.png
    :alt: Run B after the clock tree, macros dark grey, cells light grey, overflowing tiles red
+
+Layer adjustment
+----------------
+
+The platform reserves 25% of every routing layer's tracks at global route.
+Global routes of run B's clock-tree database, with the clock nets'
+non-default rules off, were tried at lower figures (15 iterations each,
+three threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment on M2 to M7
+     - Overflow at iteration 5
+     - At iteration 10
+     - Final
+   * - 0.25 (platform)
+     - 1,386
+     - 410
+     - 192 after 15
+   * - 0.15
+     - 398
+     - 54
+     - 0 after 14
+   * - 0.10
+     - 170
+     - 26
+     - 0 after 12
+
+The global route stage now sets 0.10 in its preparation hook, so that the
+placer keeps the platform's figure. 0.15 also ended without overflow, two
+iterations later, and leaves the detailed router more of its reserve if 0.10
+proves too tight. Whether the detailed router closes the
+tracks that this takes from the reserve is not known yet.
