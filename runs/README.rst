@@ -145,12 +145,21 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 211
      - 
      - 
-   * - Routed pass, run B (``routed_pass.rst``)
+   * - Routed pass, run B, layer adjustment 0.25 (``routed_pass.rst``)
      - 3afc60d
-     - global route
+     - global route, stage stopped on overflow
      - -123
      - 
      - 4.5
      - 192
      - 
      - 23,051
+   * - Routed pass, run B, layer adjustment 0.10 (``routed_pass.rst``)
+     - 18b5f1f
+     - global route
+     - -228
+     - 
+     - -22.1
+     - 0
+     - 
+     - 

@@ -302,3 +302,72 @@ placer keeps the platform's figure. 0.15 also ended without overflow, two
 iterations later, and leaves the detailed router more of its reserve if 0.10
 proves too tight. Whether the detailed router closes the
 tracks that this takes from the reserve is not known yet.
+
+The global route stage of run B was then run again at 0.10 (commit
+``18b5f1f``), alone:
+
+.. code-block:: sh
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+     LANES=36 NUM_CORES=14 FLOW_VARIANT=wide do-5_1_grt
+
+The route ended without overflow after 12 iterations (458 s), and the flow's
+incremental route after it passed. With global-route parasitics the timing
+read:
+
+.. code-block:: text
+
+   Total          9627692       2146243           22.29%             0 /  0 /  0
+   worst slack max -368.84
+   worst slack min -85.00
+   [INFO RSZ-0038] Inserted 198 buffers in 133 nets.
+   [INFO RSZ-0046] Found 1435 endpoints with hold violations.
+
+Setup is 246 ps worse than with placement parasitics after the tree's
+repairs (-123 ps). The project's repair at global route then buffered the
+slew misses and repaired hold with 2,464 cells (+0.5% area, 1,837 s), and the
+incremental route after it added no overflow. The stage wrote
+``5_1_grt.odb`` after 51 minutes at 14 threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 2464 hold buffers.
+   worst slack max -227.65
+   worst slack min -22.12
+
+Hold was met within the 5 ps margin before the incremental route, and the
+route's new wires left -22 ps at the fast corner.
+
+Diagnosis and next changes
+--------------------------
+
+The scan stitch by clock gate, the split clock gates and the lower hold
+margin answered the first pass's hold and clock-tree findings: a quarter of
+the hold cells and a setup skew of 264 ps instead of 481. Global route
+overflowed at the macros' pin edges at the platform's layer adjustment, and
+the flow's own incremental route then stopped the stage, so no run has been
+routed in detail. At a 0.10 adjustment the global route is clean. The next
+changes are:
+
+* run detailed routing at 0.10, and go back to 0.15 if the router cannot
+  close the tracks taken from its reserve;
+* run the routed ECO stage, which is to answer the setup loss between the
+  placement estimate and the routed wires, and the hold repair's cost on
+  paths between gated branches;
+* run finishing and the whole sign-off run, and list every miss;
+* look at the 300 ps spread of the clock tree between gated and free
+  branches, which the derived limits put at 80 ps.
+
+A trial with soft blockages over the three pin channels and a half-density
+strip along saved-best's pin edge stopped in detailed placement
+(``DPL-0033``, 226 cells outside the rows) and was not pursued.
+
+Not checked
+-----------
+
+Detailed routing, the ECO stage, fill, GDS, extraction and every sign-off
+check that reads them (routing, antenna, drc, lvs, parasitics, slack,
+clocks, electrical, power and IR drop) were not run on either floorplan. Run
+A was stopped in global route, so its own checks and netlist checks were not
+run. The SRAM timing views are typical only, so every figure through a macro
+is an estimate.

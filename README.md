@@ -8,7 +8,7 @@ variables that several of them name, biases their channel values and decodes
 again, for up to eight trials. The block is hardened flat on ASAP7 for a
 943 ps core clock, with ten SRAM macros and 36 check-node lanes.
 
-![Run B after the clock tree: macros dark grey, cells light grey, tiles still overflowing after global route in red](runs/routed_pass_grt.png)
+![Run B after the clock tree: macros dark grey, cells light grey, in red the tiles that still overflowed after global route at the platform's layer adjustment](runs/routed_pass_grt.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the implementation flow in `doc/flow.rst`, the review of
@@ -21,13 +21,13 @@ The RTL is frozen at commit `08ccbc2`. Bench, coverage and mutant figures
 come from `signoff run --only lock,design,bench,coverage,mutants,goals` at
 commit `3cf61e6`. Placement, clock-tree and global-route figures come from
 run B of the routed pass (record `runs/routed_pass.rst`), whose flow settings
-are those of commit `3afc60d`, at SS with the flow's placement or
-global-route parasitics. Figures that rest on the SRAMs' typical-only timing
+are those of commit `3afc60d` and, for global route, `18b5f1f`, at SS with
+the flow's placement or global-route parasitics. Figures that rest on the SRAMs' typical-only timing
 views are estimates.
 
 | Target | Specification | Result | State |
 | --- | --- | --- | --- |
-| Core clock (SS, 0.63 V, 100 C) | 943 ps | WNS -17.8 ps after placement; -18 ps after the tree's setup repair, -123 ps after hold repair (run B, flow estimates) | open, no extracted timing yet |
+| Core clock (SS, 0.63 V, 100 C) | 943 ps | WNS -17.8 ps after placement; -18 ps after the tree's setup repair, -123 ps after hold repair; -369 ps with global-route parasitics, -228 ps after the repair at global route (run B, flow estimates) | open, no extracted timing yet |
 | Iteration | 820 cycles at 36 lanes (420 at 72) | 772 cycles | met at 36 lanes; the locked 420 is pending |
 | Decode failure to first biased iteration | 256 cycles | 217 cycles | met |
 | Decode failure to final verdict | 56,000 cycles at 36 lanes (30,000 at 72) | 50,405 cycles | met at 36 lanes; the locked 30,000 is pending |
@@ -40,8 +40,8 @@ views are estimates.
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
 | Vt mix | SLVT at most 25% | 0% SLVT, 5.5% LVT on run B's clock-tree database | met there |
 | Clock tree | skew and insertion within the derived limits | clk insertion 783 ps, setup skew 264 ps, hold skew 149 ps at SS (run B) | open |
-| Hold (SS and FF) | no miss | +4.5 ps after repair with a 5 ps margin, flow estimate (run B) | open, no extracted timing yet |
-| Routing on M1 to M7 | no overflow, no DRC marker | global route overflow 192 after 15 iterations (run B) | open |
+| Hold (SS and FF) | no miss | +4.5 ps after the tree's repair; -22 ps after the repair at global route, flow estimates (run B) | open, no extracted timing yet |
+| Routing on M1 to M7 | no overflow, no DRC marker | global route without overflow after 12 iterations at a 0.10 layer adjustment (run B, commit `18b5f1f`); 192 at the platform's 0.25; detailed routing not started | open |
 | Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on run B's clock-tree netlist | met there |
 | IR drop, power, DRC, LVS | see the requirements | not run, since no routed database has reached sign-off | open |
 
@@ -58,10 +58,13 @@ clock-tree netlist of run B.
 
 Open: no run has reached detailed routing, so there is no routed database,
 no GDS and no whole sign-off run, and DRC, LVS, power, IR drop and extracted
-timing are not known. Run B's global route ends with 192 of overflow along
-the pin edges of posterior bank 0 and of saved-best, and the flow's global
-route stage then stops on that overflow in its own incremental route
-(GRT-0116). The clock tree misses its insertion and
+timing are not known. At the platform's layer adjustment run B's global
+route kept 192 of overflow along the pin edges of posterior bank 0 and of
+saved-best, and the flow's global route stage stopped on it in its own
+incremental route (GRT-0116). At 0.10 the global route ends without
+overflow; detailed routing, the routed ECO stage and the whole sign-off run
+are the next steps. With global-route parasitics the setup WNS is -228 ps
+after the repair at global route. The clock tree misses its insertion and
 skew limits, and the hold repair costs about 100 ps of setup on paths
 between gated branches. The routed ECO stage is written but has not run. The
 block is not signed off. `signoff/pending` lists the two throughput goals
