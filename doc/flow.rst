@@ -144,8 +144,10 @@ exception beyond the constraints: both are constants in every sign-off mode.
 Routing
 -------
 
-Signals route on M2 to M7. Before global route the tree's non-default rules
-are taken off the clock nets, because with overflow left after its
+Signals route on M2 to M7. Global route reserves 10% of each layer's tracks
+(a layer adjustment of 0.10, set in the global route stage alone), where the
+platform's 25% left overflow at the macros' pin edges. Before global route
+the tree's non-default rules are taken off the clock nets, because with overflow left after its
 iterations the router drops one clock net's rule at a time and starts all
 its iterations again. Global route runs 15 congestion iterations and may end
 with overflow, but the flow's own incremental route that follows does not
