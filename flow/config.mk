@@ -115,9 +115,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 24
 
-# Repair the last setup and hold misses on the extracted routed wires, and
-# route the changed nets again
+# The routed ECO (route_eco.tcl) repairs the last setup and hold misses on the
+# extracted routed wires and routes the changed nets again, in the detailed
+# route's own session. It is held back while the timing misses by more than
+# such a repair can close: run B missed setup by 228 ps with global-route
+# parasitics. At 14 threads the detailed route's first iteration alone
+# outgrew the machine's 48 GB, and the ECO's second detailed route would run
+# in the same session. ROUTE_ECO = 1 runs it.
+export ROUTE_ECO ?= 0
+ifeq ($(ROUTE_ECO),1)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+endif
 
 # Finishing
 # The fakeram macros have no layout of their own.

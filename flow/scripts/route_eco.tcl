@@ -68,7 +68,33 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route the changed nets
-detailed_route {*}$::all_args
+# An ECO's detailed route can stop on a pin without an access point
+# (DRT-1231), on a net that the ECO did not touch. Take the wires off every net
+# of each cell that the message names, and route again, five times at most.
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route {*}$::all_args} message]} {
+    break
+  }
+  set names [regexp -all -inline {[^\s(){}]+/[^\s/(){}.]+} $message]
+  set cleared 0
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if {$round >= 5 || $cleared == 0} {
+    error "Routed ECO: detailed route stopped in round $round: $message"
+  }
+  puts "Routed ECO: detailed route stopped ($message); $cleared nets unrouted, round [expr {$round + 1}]"
+}
 if {![design_is_routed]} {
   error "Routed ECO: nets left unrouted"
 }
