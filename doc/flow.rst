@@ -23,7 +23,8 @@ count, and runs a stage again only when the contents of its inputs change.
      - fixed outline, scan flops, macro rows, supply grid, pin edges
    * - Placement
      - ``scan_stitch.tcl``, ``place_checks.tcl``, ``place_report.tcl``
-     - sixteen chains stitched after the first global placement
+     - sixteen chains stitched after the first global placement; density
+       caps taken off before legalization
    * - Clock tree
      - ``clock_prepare.tcl``, ``post_cts.tcl``
      - split clock gates, SRAM clocks on the register tree, setup and hold
@@ -112,6 +113,11 @@ from M5 to M8 and from M8 to M9 use a cut pitch of 0.114 um, since the default
 via arrays break the via spacing rules there. The SRAMs' M4 rails are reached
 from the M5 straps.
 
+After global placement ``place_checks.tcl`` takes off any partial
+placement blockage (a density cap), since the detailed placer takes one as a
+hard blockage. The flow puts none in; the pin channel trial of
+``flow/trials/congestion`` did (record ``runs/detailed_route.rst``).
+
 Scan
 ----
 
@@ -157,6 +163,13 @@ parasitics. Detailed route stops after 24 iterations.
 
 After detailed routing the ECO stage extracts the routed wires, repairs
 setup on the worst tenth of the failing endpoints and then hold, unroutes
-every net whose pins changed and routes them again. It writes the routed
-database as it was before the ECO to ``5_2_route_before_eco.odb``. No run has
-reached this stage yet.
+every net whose pins changed and routes them again. Where that detailed
+route stops on a pin without an access point (DRT-1231), it takes the wires
+off every net of the cells that the message names and routes again, five
+times at most. It writes the routed database as it was before the ECO to
+``5_2_route_before_eco.odb``. The stage runs only with ``ROUTE_ECO = 1``: it
+is meant for the last few misses, and the first routed pass misses setup by
+far more (228 ps with global-route parasitics in run B). At 14 threads the
+detailed route's first iteration alone outgrew the machine's 48 GB, and the
+ECO's second detailed route runs in the same session. No run has reached
+this stage yet, and the retry on DRT-1231 has not been seen to work.

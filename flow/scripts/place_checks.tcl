@@ -66,3 +66,18 @@ if {$loose > 0} {
   error "$loose supply pins are not on their supply nets"
 }
 puts "Placement gate: every supply pin is on its supply net"
+
+# Take any density caps (partial placement blockages) off before legalization
+# They guide global placement only: the detailed placer takes a partial
+# blockage as a hard one (DPL-0034 on 3,098 cells in the pin channel trial,
+# runs/detailed_route.rst).
+set released 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+if {$released > 0} {
+  puts "Placement gate: $released density caps taken off after global placement"
+}
