@@ -163,3 +163,12 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0
      - 
      - 
+   * - Detailed route of run B (``detailed_route.rst``)
+     - 291f7c4
+     - detailed route, stopped after iteration 5
+     - 
+     - 
+     - 
+     - 0
+     - 10,846
+     - 

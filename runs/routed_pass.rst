@@ -358,6 +358,9 @@ changes are:
 * look at the 300 ps spread of the clock tree between gated and free
   branches, which the derived limits put at 80 ps.
 
+The detailed route that followed, and the trials at the hot spot that it
+found, are recorded in ``detailed_route.rst``.
+
 A trial with soft blockages over the three pin channels and a half-density
 strip along saved-best's pin edge stopped in detailed placement
 (``DPL-0033``, 226 cells outside the rows) and was not pursued.

@@ -8,7 +8,7 @@ variables that several of them name, biases their channel values and decodes
 again, for up to eight trials. The block is hardened flat on ASAP7 for a
 943 ps core clock, with ten SRAM macros and 36 check-node lanes.
 
-![Run B after the clock tree: macros dark grey, cells light grey, in red the tiles that still overflowed after global route at the platform's layer adjustment](runs/routed_pass_grt.png)
+![Run B in detailed route: macros dark grey, cells light grey, in red the detailed router's markers after its fifth iteration, nearly all at the mouth of posterior bank 0's pin channel](runs/detailed_route_markers.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the implementation flow in `doc/flow.rst`, the review of
@@ -22,7 +22,9 @@ come from `signoff run --only lock,design,bench,coverage,mutants,goals` at
 commit `3cf61e6`. Placement, clock-tree and global-route figures come from
 run B of the routed pass (record `runs/routed_pass.rst`), whose flow settings
 are those of commit `3afc60d` and, for global route, `18b5f1f`, at SS with
-the flow's placement or global-route parasitics. Figures that rest on the SRAMs' typical-only timing
+the flow's placement or global-route parasitics. Detailed-route figures come
+from the same run's detailed route, with the settings of commit `291f7c4`
+(record `runs/detailed_route.rst`). Figures that rest on the SRAMs' typical-only timing
 views are estimates.
 
 | Target | Specification | Result | State |
@@ -41,7 +43,7 @@ views are estimates.
 | Vt mix | SLVT at most 25% | 0% SLVT, 5.5% LVT on run B's clock-tree database | met there |
 | Clock tree | skew and insertion within the derived limits | clk insertion 783 ps, setup skew 264 ps, hold skew 149 ps at SS (run B) | open |
 | Hold (SS and FF) | no miss | +4.5 ps after the tree's repair; -22 ps after the repair at global route, flow estimates (run B) | open, no extracted timing yet |
-| Routing on M1 to M7 | no overflow, no DRC marker | global route without overflow after 12 iterations at a 0.10 layer adjustment (run B, commit `18b5f1f`); 192 at the platform's 0.25; detailed routing not started | open |
+| Routing on M1 to M7 | no overflow, no DRC marker | global route without overflow after 12 iterations at a 0.10 layer adjustment (run B, commit `18b5f1f`); 192 at the platform's 0.25; detailed route stopped after its fifth iteration with 10,846 violations, 10,712 of them at the mouth of posterior bank 0's pin channel (record `runs/detailed_route.rst`) | open |
 | Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on run B's clock-tree netlist | met there |
 | IR drop, power, DRC, LVS | see the requirements | not run, since no routed database has reached sign-off | open |
 
@@ -56,20 +58,24 @@ constraints for both modes; the flow through global placement in CI, with
 project's own sign-off scripts; the sign-off command's netlist checks on the
 clock-tree netlist of run B.
 
-Open: no run has reached detailed routing, so there is no routed database,
-no GDS and no whole sign-off run, and DRC, LVS, power, IR drop and extracted
-timing are not known. At the platform's layer adjustment run B's global
-route kept 192 of overflow along the pin edges of posterior bank 0 and of
-saved-best, and the flow's global route stage stopped on it in its own
-incremental route (GRT-0116). At 0.10 the global route ends without
-overflow; detailed routing, the routed ECO stage and the whole sign-off run
-are the next steps. With global-route parasitics the setup WNS is -228 ps
-after the repair at global route. The clock tree misses its insertion and
-skew limits, and the hold repair costs about 100 ps of setup on paths
-between gated branches. The routed ECO stage is written but has not run. The
-block is not signed off. `signoff/pending` lists the two throughput goals
-that the lock states at their 72-lane bounds, the routing miss and the clock
-check's figures.
+Open: no run has been routed in detail to the end, so there is no routed
+database, no GDS and no whole sign-off run, and DRC, LVS, antenna, power, IR
+drop and extracted timing are not known. Run B's detailed route (record
+`runs/detailed_route.rst`) was stopped after its fifth iteration with 10,846
+violations, 10,712 of them at the mouth of posterior bank 0's pin channel;
+it needed the machine's whole 48 GB at 12 threads and about 25 minutes an
+iteration. Global route trials show no way round that mouth: capping the
+cells in the pin channels lengthened the wires by 13% and raised the
+overflow, and holding tracks back at the mouth pushed the overflow onto M5
+and M6 over bank 0's east macro. The next change is to bank 0's floorplan,
+judged at global route at the platform's 0.25 before any further detailed
+route. With global-route parasitics the setup WNS is -228 ps and hold WNS
+-22 ps (run B). The clock tree misses its insertion and skew limits, and the
+hold repair costs about 100 ps of setup on paths between gated branches. The
+routed ECO stage is written but off (`ROUTE_ECO`) and has not run. The block
+is not signed off. `signoff/pending` lists the two throughput goals that the
+lock states at their 72-lane bounds, the routing miss and the clock check's
+figures.
 
 RTL freeze: the RTL is frozen at commit `08ccbc2`, the last change to
 `rtl/`, and the outline is fixed from its synthesis (specification, RTL
