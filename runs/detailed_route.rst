@@ -164,10 +164,19 @@ with run B's placement:
      - 436
      - 1,651,093
      - 119,391
+   * - Cap on bank 0's mouth alone, 30% (``CAP=mouth``)
+     - 84
+     - 1,514,335
+     - 117,794
 
-The flops that the caps pushed out of the channels are the macros' own data
-registers (``posterior_read_data``, ``macro_write_data``): away from the pins
-their nets grew by 13%, and the overflow rose. The caps were dropped.
+The flops that the channel caps pushed out of the channels are the macros'
+own data registers (``posterior_read_data``, ``macro_write_data``): away from
+the pins their nets grew by 13%, and the overflow rose. Those caps were
+dropped. A cap on bank 0's mouth alone (x = 225 to 289 um, y = 55.5 to
+79.5 um), with the channels left free, cut the overflow to a third for 3.7%
+more wire: on M2 to M4 from 84 to 19, on M6 from 157 to 61, and in
+x = 240 to 320 um from 109 tiles to 55. It does not clear the mouth on its
+own, and it was not carried through the tree or into a detailed route.
 
 **More tracks held back at the mouth** (``grt_region.tcl``). Global route of
 run B's clock-tree database at the stage's 0.10, with 40% of M2 to M4
@@ -210,7 +219,7 @@ macro's south-west corner (x = 272.5 to 273.6 um, y = 79.2 to 79.8 um):
    277.5900 94.6200 capacity:3 usage:5 overflow:2
 
 So the router finds no way round the mouth that the tracks there can take:
-the pin traffic of bank 0 itself has to fall.
+the pin traffic of bank 0 itself has to fall, or the cells in its mouth.
 
 Diagnosis and next changes
 --------------------------
@@ -219,13 +228,17 @@ The block routes in detail everywhere but at one place: the mouth of
 posterior bank 0's pin channel and the south-west corner of its east macro,
 where the pin nets of both macros turn into the band towards the shifter.
 The global route's 0.10 adjustment hid the shortage there; the platform's
-0.25 had shown it. Neither thinning the cells there nor holding tracks back
-at global route removes it, so the next change is to the floorplan, judged
-at global route before any further detailed route:
+0.25 had shown it. Holding tracks back at global route does not remove it,
+and thinning the cells in every channel made it worse. Thinning the cells in
+bank 0's mouth alone took two thirds of the no-clock overflow off but not
+all of it. The next changes are to the floorplan, judged at global route
+before any further detailed route:
 
 * lower bank 0's pin traffic through one mouth, by turning its east macro to
   face east so that the pair uses two channels, or by widening its channel
   (not tried);
+* keep the 30% cap on bank 0's mouth, which took two thirds of the overflow
+  off in the trial above, as a flow setting;
 * accept a floorplan only when global route at the platform's 0.25 leaves no
   overflow at bank 0, on the placement (``grt_noclock.tcl``) and on the
   clock-tree database.

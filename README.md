@@ -64,11 +64,12 @@ drop and extracted timing are not known. Run B's detailed route (record
 `runs/detailed_route.rst`) was stopped after its fifth iteration with 10,846
 violations, 10,712 of them at the mouth of posterior bank 0's pin channel;
 it needed the machine's whole 48 GB at 12 threads and about 25 minutes an
-iteration. Global route trials show no way round that mouth: capping the
-cells in the pin channels lengthened the wires by 13% and raised the
-overflow, and holding tracks back at the mouth pushed the overflow onto M5
-and M6 over bank 0's east macro. The next change is to bank 0's floorplan,
-judged at global route at the platform's 0.25 before any further detailed
+iteration. Global route trials found no detour round that
+mouth: capping the cells in every pin channel lengthened the wires by 13% and
+raised the overflow, and holding tracks back at the mouth pushed the overflow
+onto M5 and M6 over bank 0's east macro. Capping the cells in bank 0's mouth
+alone cut the no-clock overflow from 254 to 84. The next changes are that
+cap and bank 0's floorplan, judged at global route at the platform's 0.25 before any further detailed
 route. With global-route parasitics the setup WNS is -228 ps and hold WNS
 -22 ps (run B). The clock tree misses its insertion and skew limits, and the
 hold repair costs about 100 ps of setup on paths between gated branches. The
