@@ -275,7 +275,7 @@ Layer adjustment
 The platform reserves 25% of every routing layer's tracks at global route.
 Global routes of run B's clock-tree database, with the clock nets'
 non-default rules off, were tried at lower figures (15 iterations each,
-three threads):
+three threads; the script is now ``flow/trials/congestion/grt_adjust.tcl``):
 
 .. list-table::
    :header-rows: 1
