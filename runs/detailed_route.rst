@@ -175,8 +175,36 @@ the pins their nets grew by 13%, and the overflow rose. Those caps were
 dropped. A cap on bank 0's mouth alone (x = 225 to 289 um, y = 55.5 to
 79.5 um), with the channels left free, cut the overflow to a third for 3.7%
 more wire: on M2 to M4 from 84 to 19, on M6 from 157 to 61, and in
-x = 240 to 320 um from 109 tiles to 55. It does not clear the mouth on its
-own, and it was not carried through the tree or into a detailed route.
+x = 240 to 320 um from 109 tiles to 55. The mouth-capped placement was then carried through the tree (flow
+settings of this commit, six threads) and routed globally at the platform's
+0.25 with ``grt_adjust.tcl``, beside run B's trial at the same figure
+(``routed_pass.rst``). Overflow is the sum over the router's congestion
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree database
+     - Iteration 5
+     - Iteration 10
+     - After 15
+     - In x = 240 to 320 um, after 15
+   * - Run B
+     - 1,386
+     - 410
+     - 221
+     - 121
+   * - Bank 0's mouth capped at 30%
+     - 1,045
+     - 233
+     - 60
+     - 46
+
+The router's own final total was 68 (192 for run B), 38 of it on M6 and 24 on
+M2 to M5, for 1,724,796 um of wire. After the tree's repairs the capped
+placement read setup WNS -131 ps and hold WNS -5.4 ps with placement
+parasitics, with 8,102 hold cells (run B: -123 ps, +4.5 ps, 7,119). The cap
+helps but does not clear bank 0 at 0.25; it was not routed in detail.
 
 **More tracks held back at the mouth** (``grt_region.tcl``). Global route of
 run B's clock-tree database at the stage's 0.10, with 40% of M2 to M4

@@ -68,7 +68,8 @@ iteration. Global route trials found no detour round that
 mouth: capping the cells in every pin channel lengthened the wires by 13% and
 raised the overflow, and holding tracks back at the mouth pushed the overflow
 onto M5 and M6 over bank 0's east macro. Capping the cells in bank 0's mouth
-alone cut the no-clock overflow from 254 to 84. The next changes are that
+alone cut the no-clock overflow from 254 to 84, and after the tree the
+overflow at the platform's 0.25 from 192 to 68. The next changes are that
 cap and bank 0's floorplan, judged at global route at the platform's 0.25 before any further detailed
 route. With global-route parasitics the setup WNS is -228 ps and hold WNS
 -22 ps (run B). The clock tree misses its insertion and skew limits, and the
