@@ -176,7 +176,7 @@ dropped. A cap on bank 0's mouth alone (x = 225 to 289 um, y = 55.5 to
 79.5 um), with the channels left free, cut the overflow to a third for 3.7%
 more wire: on M2 to M4 from 84 to 19, on M6 from 157 to 61, and in
 x = 240 to 320 um from 109 tiles to 55. The mouth-capped placement was then carried through the tree (flow
-settings of this commit, six threads) and routed globally at the platform's
+settings of commit ``61986f7``, six threads) and routed globally at the platform's
 0.25 with ``grt_adjust.tcl``, beside run B's trial at the same figure
 (``routed_pass.rst``). Overflow is the sum over the router's congestion
 reports:
