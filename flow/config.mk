@@ -113,7 +113,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # route may end with overflow, so that its report shows where, but the
 # flow's incremental route after it still stops the stage on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 24
+# The first full pass stops the detailed router after four iterations (0 to
+# 3), each about half an hour at this size, and takes its violations to
+# sign-off as listed misses: run B's first route fell to 14,046 violations by
+# then and to 10,846 two iterations later, nearly all at bank 0's channel
+# mouth (runs/detailed_route.rst). The antenna repair after detailed route is
+# skipped in this pass for the same reason, since each of its rounds runs the
+# router again; the repair at global route stays, and sign-off's antenna check
+# reports what is left. DETAILED_ROUTE_END_ITERATION = 24 and
+# SKIP_ANTENNA_REPAIR_POST_DRT = 0 are the settings for closure.
+export DETAILED_ROUTE_END_ITERATION ?= 4
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # The routed ECO (route_eco.tcl) repairs the last setup and hold misses on the
 # extracted routed wires and routes the changed nets again, in the detailed
