@@ -113,11 +113,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # route may end with overflow, so that its report shows where, but the
 # flow's incremental route after it still stops the stage on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The first full pass stops the detailed router after four iterations (0 to
-# 3), each about half an hour at this size, and takes its violations to
-# sign-off as listed misses: run B's first route fell to 14,046 violations by
-# then and to 10,846 two iterations later, nearly all at bank 0's channel
-# mouth (runs/detailed_route.rst). The antenna repair after detailed route is
+# The first full pass stops the detailed router after its iteration 4 (the
+# router counts DETAILED_ROUTE_END_ITERATION from 0, so five iterations, each
+# 20 to 35 minutes at this size), and takes its violations to sign-off as
+# listed misses: run B's first route fell to 11,694 violations by then and to
+# 10,846 one iteration later, nearly all at bank 0's channel mouth
+# (runs/detailed_route.rst). The antenna repair after detailed route is
 # skipped in this pass for the same reason, since each of its rounds runs the
 # router again; the repair at global route stays, and sign-off's antenna check
 # reports what is left. DETAILED_ROUTE_END_ITERATION = 24 and
