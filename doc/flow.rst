@@ -159,7 +159,16 @@ its iterations again. Global route runs 15 congestion iterations and may end
 with overflow, but the flow's own incremental route that follows does not
 allow it, so the stage stops while any overflow remains. At global route the
 project's repair fixes slew, capacitance and hold on the global routes'
-parasitics. Detailed route stops after 24 iterations.
+parasitics. Detailed route stops after its iteration 4 (five iterations,
+``DETAILED_ROUTE_END_ITERATION = 4``), with whatever violations are left,
+and the antenna rounds after it are skipped
+(``SKIP_ANTENNA_REPAIR_POST_DRT = 1``): on run B's database the router spent
+20 to 35 minutes an iteration at bank 0's mouth without converging, and the
+first routed pass (record ``runs/routed_first_pass.rst``) took its
+violations to sign-off as listed misses. The settings for closure are 24
+iterations and the antenna rounds on. At about 130,000 cells the detailed
+route peaks at 48 GB at 12 threads; the machine's 48 GB then needs a swap
+file, which the flow does not set up.
 
 After detailed routing the ECO stage extracts the routed wires, repairs
 setup on the worst tenth of the failing endpoints and then hold, unroutes
@@ -171,5 +180,5 @@ times at most. It writes the routed database as it was before the ECO to
 is meant for the last few misses, and the first routed pass misses setup by
 far more (228 ps with global-route parasitics in run B). At 14 threads the
 detailed route's first iteration alone outgrew the machine's 48 GB, and the
-ECO's second detailed route runs in the same session. No run has reached
-this stage yet, and the retry on DRT-1231 has not been seen to work.
+ECO's second detailed route runs in the same session. The stage has not
+run yet, and the retry on DRT-1231 has not been seen to work.

@@ -172,3 +172,12 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0
      - 10,846
      - 
+   * - First routed pass, run B (``routed_first_pass.rst``)
+     - 51e5093
+     - GDS and whole sign-off run (extracted SS timing)
+     - -252
+     - -59,160
+     - -19.9
+     - 0
+     - 11,694
+     - 23,271

@@ -249,6 +249,105 @@ macro's south-west corner (x = 272.5 to 273.6 um, y = 79.2 to 79.8 um):
 So the router finds no way round the mouth that the tracks there can take:
 the pin traffic of bank 0 itself has to fall, or the cells in its mouth.
 
+Bank 0's floorplan
+------------------
+
+A later session tried bank 0's floorplan itself, with three settings of
+``flow/scripts/macro_placement.tcl`` (``BANK0_EAST_FACING``,
+``BANK0_CHANNEL``, ``BANK0_MOUTH_DENSITY``; their defaults give run B's
+floorplan). Each trial ran from run B's synthesis through floorplan and
+placement at three threads, beside the capped detailed route of
+``routed_first_pass.rst``, and was routed globally without the clock nets
+at the platform's 0.25 (``grt_noclock.tcl``), as above. For the 48 um
+channel with the cap, for example:
+
+.. code-block:: sh
+
+   O="make -C $FLOW_HOME -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk \
+     WORK_HOME=$PWD/build/flow LANES=36 NUM_CORES=3 FLOW_VARIANT=b0w48c \
+     BANK0_EAST_FACING=west BANK0_CHANNEL=48 BANK0_MOUTH_DENSITY=30"
+   $O do-floorplan && $O do-place
+   $O run RUN_SCRIPT=$PWD/flow/trials/congestion/grt_noclock.tcl PROBE_DIR=OUT \
+     RUN_LOG_NAME_STEM=grt_noclock
+   $O do-cts
+   $O run RUN_SCRIPT=$PWD/flow/trials/congestion/grt_adjust.tcl PROBE_ADJUST=0.25 \
+     PROBE_DIR=OUT RUN_LOG_NAME_STEM=grt_adjust25
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank 0 floorplan
+     - Overflow after 10 iterations
+     - M2 to M4
+     - M6
+     - Wire length (um)
+   * - Run B: pins facing one 32 um channel, no cap
+     - 254
+     - 84
+     - 157
+     - 1,460,968
+   * - Mouth capped at 30% (trial above)
+     - 84
+     - 19
+     - 61
+     - 1,514,335
+   * - East macro facing east, no cap
+     - 225
+     - 63
+     - 156
+     - 1,496,702
+   * - East macro facing east, mouth capped at 30%
+     - 429
+     - 148
+     - 266
+     - 1,472,145
+   * - 48 um channel, mouth capped at 30%
+     - 58
+     - 13
+     - 41
+     - 1,522,025
+   * - 64 um channel, mouth capped at 30%
+     - 422
+     - 153
+     - 269
+     - 1,547,082
+
+Turning the east macro moved the hot spot to its new pin edge: 115 of the
+155 overflowing tiles lay in x = 300 to 340 um, where its pin nets turn
+back west to the shifter, mostly on M6. A 64 um channel pushed the western
+macros 16 um further west and the overflow to x = 140 to 180 um (298 of 331
+tiles), between the channel macros and saved-best. The 48 um channel with
+the cap spread its 58 over the die, none of it piled at bank 0. It was
+carried through the tree at three threads (flow settings of commit ``6739249`` with the
+three settings added) and routed globally with the clock at
+0.25 (``grt_adjust.tcl``), beside the 32 um capped tree above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree database
+     - Router's final overflow
+     - Sum of the report
+     - In x = 240 to 320 um
+     - Setup WNS / hold WNS after the tree (ps)
+   * - 32 um channel, mouth capped at 30%
+     - 68
+     - 60
+     - 46
+     - -131 / -5.4
+   * - 48 um channel, mouth capped at 30%
+     - 124
+     - 109
+     - 31
+     - -121 / +3.3
+
+The wider channel took bank 0's share down from 46 to 31 but left more
+elsewhere, at x = 300 to 340 um, y = 20 to 80 um (the shifter and bank 1's
+west macro) and at x = 140 to 200 um. Neither floorplan clears bank 0 at
+0.25, and the difference between them is within what two placements of the
+same floorplan differ by at this size; neither was routed in detail.
+
 Diagnosis and next changes
 --------------------------
 
@@ -280,7 +379,8 @@ over 200 ps.
 Not run
 -------
 
-No routed database was written, so the routed ECO, fill, GDS, extraction,
-the whole sign-off run (``make signoff``) and the project's own checks on a
-final database were not run. The run's DRT log and reports stay in the build
-folder; only the figures above are kept here.
+This run wrote no routed database, so fill, GDS, extraction and the
+whole sign-off run were not run on it. The same detailed route, capped after
+iteration 4, was taken to GDS and through ``make signoff`` in the first
+routed pass (``routed_first_pass.rst``). The run's DRT log and reports stay
+in the build folder; only the figures above are kept here.

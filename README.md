@@ -8,7 +8,7 @@ variables that several of them name, biases their channel values and decodes
 again, for up to eight trials. The block is hardened flat on ASAP7 for a
 943 ps core clock, with ten SRAM macros and 36 check-node lanes.
 
-![Run B in detailed route: macros dark grey, cells light grey, in red the detailed router's markers after its fifth iteration, nearly all at the mouth of posterior bank 0's pin channel](runs/detailed_route_markers.png)
+![The first routed pass: ten SRAM macros in two rows, routing over the cells, and the detailed router's markers (white) at the mouth of posterior bank 0's pin channel](runs/routed_first_pass.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the implementation flow in `doc/flow.rst`, the review of
@@ -17,35 +17,41 @@ the plan in `doc/design_review.rst`, the project's own sign-off scripts in
 
 ## Targets and results
 
-The RTL is frozen at commit `08ccbc2`. Bench, coverage and mutant figures
-come from `signoff run --only lock,design,bench,coverage,mutants,goals` at
-commit `3cf61e6`. Placement, clock-tree and global-route figures come from
-run B of the routed pass (record `runs/routed_pass.rst`), whose flow settings
-are those of commit `3afc60d` and, for global route, `18b5f1f`, at SS with
-the flow's placement or global-route parasitics. Detailed-route figures come
-from the same run's detailed route, with the settings of commit `291f7c4`
-(record `runs/detailed_route.rst`). Figures that rest on the SRAMs' typical-only timing
-views are estimates.
+The RTL is frozen at commit `08ccbc2`. The figures below come from the first
+routed pass (record `runs/routed_first_pass.rst`): run B of the routed pass
+(`runs/routed_pass.rst`, flow settings of commit `3afc60d` and, for global
+route, `18b5f1f`) taken through a detailed route capped after five
+iterations, fill cells and GDS with the settings of commit `51e5093`, and
+then through `make signoff` at that commit: the sign-off command's whole run
+(`signoff run signoff/canary_ldpc.toml --record`, both modes, SS, TT and FF,
+extracted parasitics, DRC and LVS) and the project's own sign-off scripts.
+The sign-off figures are in `runs/signoff.csv`. Figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Result | State |
 | --- | --- | --- | --- |
-| Core clock (SS, 0.63 V, 100 C) | 943 ps | WNS -17.8 ps after placement; -18 ps after the tree's setup repair, -123 ps after hold repair; -369 ps with global-route parasitics, -228 ps after the repair at global route (run B, flow estimates) | open, no extracted timing yet |
+| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS -252 ps, extracted, 1,299 of 69,987 endpoints missing, TNS -59.2 ns | open |
+| Hold (SS and FF) | no miss | WNS -19.9 ps at FF, 78 endpoints, posterior bank 0's write data into its macro | open |
 | Iteration | 820 cycles at 36 lanes (420 at 72) | 772 cycles | met at 36 lanes; the locked 420 is pending |
 | Decode failure to first biased iteration | 256 cycles | 217 cycles | met |
 | Decode failure to final verdict | 56,000 cycles at 36 lanes (30,000 at 72) | 50,405 cycles | met at 36 lanes; the locked 30,000 is pending |
 | Lane count | 36 to 72, the count nearer 50,000 cells | 36 (120,444 cells against 127,342 at 72, trial synthesis) | set |
-| Standard cells | about 50,000 (150,000 allowed by the limits) | 112,887 after synthesis; 127,734 after the tree and hold repair (run B) | over the plan, restated in the specification |
-| Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 99.8% lines, 99.4% branches; 29 of 30, 19 of 20 in control | met |
-| Scan | 16 chains, none mixing clocks | 16 chains; shift simulation passes on run B's clock-tree database | met there |
-| Reset | no control output unknown after reset | four-state simulation passes on run B's clock-tree database | met there |
+| Standard cells | about 50,000 (150,000 allowed by the limits) | 112,877 after synthesis (105,011 without buffers and ties); 130,396 placed in the routed block, fill, taps and macros aside | over the plan, restated in the specification |
+| Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | bench, coverage and mutants pass in the whole run; 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 in control (commit `3cf61e6`) | met |
+| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on the routed netlist | met |
+| Scan | 16 chains, none mixing clocks | 16 chains of 458 to 2,226 flops; shift simulation through all 16 passes on the routed database | met |
+| Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the routed netlists | met |
 | Outline | 4:1, 52% starting utilization | 514.08 x 128.52 um die, 51.7% at the start, derived from the frozen synthesis | fixed |
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
-| Vt mix | SLVT at most 25% | 0% SLVT, 5.5% LVT on run B's clock-tree database | met there |
-| Clock tree | skew and insertion within the derived limits | clk insertion 783 ps, setup skew 264 ps, hold skew 149 ps at SS (run B) | open |
-| Hold (SS and FF) | no miss | +4.5 ps after the tree's repair; -22 ps after the repair at global route, flow estimates (run B) | open, no extracted timing yet |
-| Routing on M1 to M7 | no overflow, no DRC marker | global route without overflow after 12 iterations at a 0.10 layer adjustment (run B, commit `18b5f1f`); 192 at the platform's 0.25; detailed route stopped after its fifth iteration with 10,846 violations, 10,712 of them at the mouth of posterior bank 0's pin channel (record `runs/detailed_route.rst`) | open |
-| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on run B's clock-tree netlist | met there |
-| IR drop, power, DRC, LVS | see the requirements | not run, since no routed database has reached sign-off | open |
+| Vt mix | SLVT at most 25% | 0% SLVT, 5.4% LVT of 130,396 cells in the routed database | met |
+| Clock tree | skew and insertion within the derived limits | clk insertion 824 ps, setup skew 303 ps, hold skew 135 ps at SS, extracted (limits 300 and 80 ps); the sign-off command's clocks check fails on port skew (49.6 against 47.15 ps) and clock slew (230 against 60 ps at TT, 134 pins) | open |
+| Routing on M1 to M7 | no overflow, no DRC marker | global route without overflow at a 0.10 layer adjustment; detailed route capped after five iterations with 11,694 violations, 11,400 of them at the mouth of posterior bank 0's pin channel; no opens | open |
+| DRC | the kit's deck clean | 1,181 markers in 17 rules on the 136 windows checked, 925 at bank 0's mouth | open |
+| LVS | clean | 105 shorts (one joins VDD and VSS through signal nets), no opens, every port on its pin | open |
+| Slew | Liberty's and the SDC's limits | 457 pins over 320 ps at SS, worst 684 ps | open |
+| Power | from the sustained workload | 164.1 mW at TT, 60.8 mW of it in the SRAMs (estimate) | measured |
+| IR drop | 3% with 3 mW per SRAM, M9 straps as the block's pins | 1.98% on VDD, 2.34% on VSS | met |
+| Antenna | no violation | 0 in the flow's check after detailed route; the sign-off command has no antenna rules for ASAP7 | met in the flow's check |
 
 ## Status
 
@@ -55,29 +61,29 @@ frozen; the self-checking bench (eleven runs, every codeword compared with
 the model) with coverage and mutants in CI; the lane-count choice; the
 constraints for both modes; the flow through global placement in CI, with
 `signoff --early` and the floorplan and scan rules; the fixed outline; the
-project's own sign-off scripts; the sign-off command's netlist checks on the
-clock-tree netlist of run B.
+project's own sign-off scripts; a first routed pass to GDS with the whole
+sign-off run and the project's own scripts on it, from `make signoff`.
 
-Open: no run has been routed in detail to the end, so there is no routed
-database, no GDS and no whole sign-off run, and DRC, LVS, antenna, power, IR
-drop and extracted timing are not known. Run B's detailed route (record
-`runs/detailed_route.rst`) was stopped after its fifth iteration with 10,846
-violations, 10,712 of them at the mouth of posterior bank 0's pin channel;
-it needed the machine's whole 48 GB at 12 threads and about 25 minutes an
-iteration. Global route trials found no detour round that
-mouth: capping the cells in every pin channel lengthened the wires by 13% and
-raised the overflow, and holding tracks back at the mouth pushed the overflow
-onto M5 and M6 over bank 0's east macro. Capping the cells in bank 0's mouth
-alone cut the no-clock overflow from 254 to 84, and after the tree the
-overflow at the platform's 0.25 from 192 to 68. The next changes are that
-cap and bank 0's floorplan, judged at global route at the platform's 0.25 before any further detailed
-route. With global-route parasitics the setup WNS is -228 ps and hold WNS
--22 ps (run B). The clock tree misses its insertion and skew limits, and the
-hold repair costs about 100 ps of setup on paths between gated branches. The
-routed ECO stage is written but off (`ROUTE_ECO`) and has not run. The block
-is not signed off. `signoff/pending` lists the two throughput goals that the
-lock states at their 72-lane bounds, the routing miss and the clock check's
-figures.
+Open: the block is not signed off. The sign-off command's whole run on the
+first routed pass ended `SIGNOFF FAIL`: drc, lvs, slack, clocks and
+electrical failed, and routing and goals are open; 21 checks passed,
+among them bench, coverage, mutants, gate-level simulation, equivalence,
+RTL match, crossings, power and IR drop. Every miss stands in
+`signoff/pending` with its figures. Most of the routing, DRC and LVS misses
+sit at one place, the mouth of posterior bank 0's pin channel, where the
+detailed router does not converge; that run's detailed route was capped
+after five iterations so that the pass could reach sign-off. Trials of bank
+0's floorplan at global route (`runs/detailed_route.rst`) found that a 30%
+density cap on the mouth, with the 32 um or a 48 um channel, cuts the
+no-clock overflow at the platform's 0.25 from 254 to 84 or 58, but neither
+clears bank 0 after the tree; the settings are in the flow
+(`BANK0_CHANNEL`, `BANK0_MOUTH_DENSITY`, `BANK0_EAST_FACING`) with run B's
+floorplan as the default. Setup misses by 252 ps, from the clock tree's
+skew between gated and ungated branches and from data paths longer than the
+period; the clock tree misses its insertion, skew and slew limits. At about
+130,000 placed cells the detailed route needs the machine's whole 48 GB and
+a swap file added by hand, which `make` does not set up. The routed ECO stage
+is written but off (`ROUTE_ECO`) and has not run.
 
 RTL freeze: the RTL is frozen at commit `08ccbc2`, the last change to
 `rtl/`, and the outline is fixed from its synthesis (specification, RTL
@@ -85,15 +91,17 @@ freeze and outline). An RTL change after the freeze needs a reason from a
 report, a review finding or a failing test, and is listed here. None has
 been made.
 
-Known weaknesses: the block holds about 128,000 cells after the tree against
-the plan's 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a
+Known weaknesses: the block holds about 130,000 placed cells against the
+plan's 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a
 wider decoder unless the channel scale is low (review finding D1); one
 mutant in the "all" draw survives (the macro wrappers' pending-read reset)
 and one in control (`assign_bias` stuck at 1), both argued in the design
 review to be unobservable at the ports, which was reasoned and not proved;
 control paths move by up to 300 ps between placements; the two SRAM wrappers
 repeat each other; one flop (`fifo_enable`) drives the enables of every FIFO
-clock gate copy across the band.
+clock gate copy across the band; the flow's stages ran at different thread
+counts (six, 14 and 12), and a `make` at another `CORES` may not repeat
+them exactly.
 
 ## Building and testing
 
