@@ -99,6 +99,17 @@ band is closed by macros in both rows. The pin channels were 20 um wide until
 a global route of the placed block found about 1,550 macro pins escaping
 through the channel of bank 0 (record ``runs/routed_pass.rst``).
 
+Three settings change bank 0 alone, for trials of its crowded mouth; their
+defaults give the floorplan above. ``BANK0_EAST_FACING = east`` turns its
+east macro's pins away from the channel, ``BANK0_CHANNEL`` widens its
+channel, and ``BANK0_MOUTH_DENSITY`` caps the cells in the channel's mouth
+(16 um beyond each pin edge, 24 um deep) through global placement. In global
+route at the platform's 0.25 a 30% cap, with the 32 um or a 48 um channel,
+took the no-clock overflow from 254 to 84 or 58; turning the east macro, or
+a 64 um channel, moved the hot spot elsewhere (record
+``runs/detailed_route.rst``, Bank 0's floorplan). None has been taken into
+a full run yet.
+
 The LLR inputs are on the north edge over the channel macros, the decoded
 outputs on the south edge under saved-best, and APB, clocks, resets, test
 controls and scan on the west edge.

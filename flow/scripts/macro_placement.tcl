@@ -17,11 +17,30 @@ set tall_pair [pair_width fakeram_256x128 $tall_channel]
 # Centre bank 0 north of the shifter and put bank 1 south, one group east
 # The macros block M1 to M4, so banks stacked in both rows left east-west wires
 # only M6 and the band at those columns, and global route overflowed there.
-set posterior_left [expr {$centre - $wide_pair / 2.0}]
-place_pair [find_macro fakeram7_64x256 u_posterior0.u_low] [find_macro fakeram7_64x256 u_posterior0.u_high] \
-  $posterior_left north $wide_channel
+# Bank 0's floorplan settings, tried at global route against run B's single
+# crowded mouth (runs/detailed_route.rst, Bank 0's floorplan); the defaults
+# give run B's floorplan. BANK0_EAST_FACING = east turns the east macro's pins
+# away from the channel. BANK0_CHANNEL widens bank 0's channel alone.
+# BANK0_MOUTH_DENSITY above zero caps the cells at that percentage in the
+# channel's mouth, 16 um beyond each pin edge and 24 um deep, through global
+# placement: place_checks.tcl takes the cap off before legalization.
+set bank0_channel $::env(BANK0_CHANNEL)
+set bank0_pair [pair_width fakeram7_64x256 $bank0_channel]
+set posterior_left [expr {$centre - $bank0_pair / 2.0}]
+set bank0_low [find_macro fakeram7_64x256 u_posterior0.u_low]
+place_pair $bank0_low [find_macro fakeram7_64x256 u_posterior0.u_high] \
+  $posterior_left north $bank0_channel $::env(BANK0_EAST_FACING)
+if {$::env(BANK0_MOUTH_DENSITY) > 0} {
+  set low_box [$bank0_low getBBox]
+  set mouth_left [expr {[$low_box xMax] / double($unit) - 16.0}]
+  set mouth_right [expr {[$low_box xMax] / double($unit) + $bank0_channel + 16.0}]
+  set mouth_top [expr {[$low_box yMin] / double($unit)}]
+  create_blockage -region [list $mouth_left [expr {$mouth_top - 24.0}] $mouth_right $mouth_top] \
+    -max_density $::env(BANK0_MOUTH_DENSITY)
+  puts "Bank 0 mouth capped at $::env(BANK0_MOUTH_DENSITY)%: x [format %.2f $mouth_left] to [format %.2f $mouth_right], y [format %.2f [expr {$mouth_top - 24.0}]] to [format %.2f $mouth_top]"
+}
 place_pair [find_macro fakeram7_64x256 u_posterior1.u_low] [find_macro fakeram7_64x256 u_posterior1.u_high] \
-  [expr {$posterior_left + $wide_pair + $group_gap}] south $wide_channel
+  [expr {$posterior_left + $bank0_pair + $group_gap}] south $wide_channel
 
 # Place the channel macros west of bank 0, under the LLR pins
 set channel_left [expr {$posterior_left - $group_gap - $wide_pair}]

@@ -43,12 +43,14 @@ proc place_in_row {inst x row facing} {
   puts "Macro [$inst getName] at [format %.2f $x] [format %.2f $y] $orient"
 }
 
-# Place two macros side by side, pins facing a shared channel.
-proc place_pair {west east x row channel} {
+# Place two macros side by side, pins facing a shared channel. With
+# east_facing = east the east macro turns its pins away from the channel, so
+# that each macro of the pair has a channel of its own.
+proc place_pair {west east x row channel {east_facing west}} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {[[$west getMaster] getWidth] / double($unit)}]
   place_in_row $west $x $row east
-  place_in_row $east [expr {$x + $width + $channel}] $row west
+  place_in_row $east [expr {$x + $width + $channel}] $row $east_facing
 }
 
 # Return the width of a master in microns.
