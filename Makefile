@@ -11,9 +11,17 @@ LOGS := $(FLOW_WORK)/logs/asap7/canary_ldpc/base
 CONFIG := signoff/canary_ldpc.toml
 SIGNOFF := signoff run $(CONFIG) -j $(CORES)
 CHECKS := $(BUILD)/checks
-ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Threads of each flow stage, pinned, since a stage repeats exactly only at
+# the same count: synthesis to the clock tree, global route, and detailed
+# route with finishing. These are the counts of the first routed pass
+# (runs/routed_first_pass.rst). CORES sets the sign-off command's jobs.
+PLACE_CORES ?= 6
+GRT_CORES ?= 14
+DRT_CORES ?= 12
+ORFS_AT = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(CORES) LANES=$(LANES)
+  LANES=$(LANES) NUM_CORES=$(1)
+ORFS := $(call ORFS_AT,$(PLACE_CORES))
 
 .PHONY: all test ci tables vectors model check-model lint bench function \
   synth floorplan place place-gp cts route finish early check-floorplan \
@@ -69,11 +77,12 @@ place: stamp-flow
 cts: stamp-flow
 	$(ORFS) cts
 
-route: stamp-flow
-	$(ORFS) route
+route: cts
+	$(call ORFS_AT,$(GRT_CORES)) $(RESULTS)/5_1_grt.odb
+	$(call ORFS_AT,$(DRT_CORES)) route
 
-finish: stamp-flow
-	$(ORFS) finish
+finish: route
+	$(call ORFS_AT,$(DRT_CORES)) finish
 
 # Checks on the globally placed design (CI); cells within the keep-outs are
 # judged only on the legal placement, by check-floorplan-placed

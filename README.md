@@ -100,8 +100,8 @@ review to be unobservable at the ports, which was reasoned and not proved;
 control paths move by up to 300 ps between placements; the two SRAM wrappers
 repeat each other; one flop (`fifo_enable`) drives the enables of every FIFO
 clock gate copy across the band; the flow's stages ran at different thread
-counts (six, 14 and 12), and a `make` at another `CORES` may not repeat
-them exactly.
+counts (six, 14 and 12), now pinned in the Makefile; a rebuild from a clean
+checkout at those counts has not been run to compare.
 
 ## Building and testing
 
@@ -116,7 +116,7 @@ Icarus Verilog and KLayout, and Python 3 with NumPy and pytest.
 | `make test` | the test command of CI: model and script tests and up-to-date tables and vectors, the bench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the globally placed database, and the floorplan and scan rules on it |
 | `make model` | regenerate the code tables and the bench vectors from the reference model |
 | `make bench` | the self-checking testbench through `signoff` (eleven runs) |
-| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `finish` | the flow stage by stage, in `build/flow` |
+| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `finish` | the flow stage by stage, in `build/flow`, at pinned thread counts (`PLACE_CORES` 6, `GRT_CORES` 14, `DRT_CORES` 12, those of the first routed pass); the detailed route peaks at about 48 GB |
 | `make check-floorplan-placed` | the floorplan and scan rules on the legal placement, with cells held out of the macro keep-outs |
 | `make signoff` | the whole flow, the full sign-off run and the project's own sign-off scripts |
 | `make own-checks` | the project's own sign-off scripts alone, on the final database |
