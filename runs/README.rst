@@ -172,6 +172,15 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0
      - 10,846
      - 
+   * - Bank 0 floorplan trials, best: 48 um channel, mouth capped at 30% (``detailed_route.rst``)
+     - 4814b27
+     - global route at 0.25 after the tree
+     - -121
+     - 
+     - 3.3
+     - 124
+     - 
+     - 
    * - First routed pass, run B (``routed_first_pass.rst``)
      - 51e5093
      - GDS and whole sign-off run (extracted SS timing)
