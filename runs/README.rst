@@ -172,7 +172,7 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0
      - 10,846
      - 
-   * - Bank 0 floorplan trials, best: 48 um channel, mouth capped at 30% (``detailed_route.rst``)
+   * - Bank 0 floorplan trial: 48 um channel, mouth capped at 30% (``detailed_route.rst``)
      - 4814b27
      - global route at 0.25 after the tree
      - -121
