@@ -187,10 +187,16 @@ beside the mouth, whose wires the router detoured.
      u_core.u_datapath.u_lanes.group[0].lane[0].u_lane.slot[1].sign$_DFF_P_/CLK;
      134 of 33836 pins over
 
-The slow clock pins hang on leaf nets of the lanes' writeback clock gates:
-the leaf buffer of the pin above
-(``clkbuf_2_3__f_..._writeback_clock[1]``) stands at x = 324.9 um and its
-seven flops at x = 485 um, so one leaf wire runs 160 um. The clock arrives
+The slow clock pins hang on leaf nets of the lanes' writeback clock gates.
+The pin above is one of 36 flops behind group 0's slot-1 writeback gate
+(``u_lanes.group[0].slot[1].u_writeback_gate.gate``, at x = 372 um), which
+lie from x = 258 to 485 um: the lanes' sign flops stand at the east end,
+beside the edge-sign SRAMs, and the rest near x = 327 um. The tree's leaf
+buffer (``clkbuf_2_3__f_..._writeback_clock[1]``) at x = 324.9 um drives
+two near sinks and four sign flops at x = 484 to 485 um, so one leaf wire
+runs 160 um. The project's split of large clock gates by region
+(``CLOCK_GATE_REGION``) takes only gates of over 128 flops, so this one was
+not split. The clock arrives
 at the registers at 0.67 ns on average at SS (0.41 ns at FF).
 
 **DRC** (the kit's deck on 136 of the die's 676 windows):
@@ -313,10 +319,12 @@ The first routed pass shows four causes behind the misses.
 * **Clock tree** (setup, port skew, clock slew). The worst setup path loses
   its margin to the tree: launched from the ungated tree behind four delay
   buffers and captured behind a gated branch. The lanes' writeback clock
-  gates drive leaves 160 um long. The clock check of the project
-  (below) gives the same picture. The planned fixes are clock gates placed
-  with their flops (a region per gate, ``CLOCK_GATE_REGION``, for the
-  writeback gates too) and balancing of gated against ungated branches.
+  gates have flops on both sides of the band's east half (x = 258 to
+  485 um for group 0's slot 1), and the tree ran a 160 um leaf wire to
+  them. The clock check of the project
+  (below) gives the same picture. The planned fixes are a split by region for
+  every gate whose flops spread wide, not only those of over 128 flops,
+  and balancing of gated against ungated branches.
 * **Logic depth** (setup). The worst data path alone is 0.97 ns, longer
   than the period, through repeaters across the band from a posterior
   select register to the shifter. 1,299 endpoints miss, by 59 ns in all.
