@@ -340,6 +340,43 @@ The first routed pass shows four causes behind the misses.
 A routed ECO (``ROUTE_ECO``) is not worth running on this database: its
 repair would be routed again through the same mouth.
 
+Clock gates split by spread (trial after the run)
+------------------------------------------------
+
+To test the clock-slew diagnosis, the tree stage was run again on run B's
+placement at six threads, with every clock gate split by region whose flops
+spread over more than 80 um in x (``CLOCK_GATE_SPREAD``, now on in the
+flow), and the project's clock check was run on its ``4_cts.odb``
+(placement parasitics). The run was not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Gates after the split
+     - Clock nets spanning over 100 um
+     - Setup / hold WNS after the tree (ps)
+     - Hold cells
+     - SS insertion, setup skew, hold skew (ps)
+   * - Run B (gates of over 128 flops split)
+     - 373
+     - 41, the longest the lanes' writeback leaves (up to 202 um)
+     - -123 / +4.5
+     - 7,119
+     - 783, 264, 149
+   * - Split also by spread over 80 um
+     - 431
+     - 18, none a writeback leaf; the longest are the main tree's
+       delay and leaf nets (up to 204 um)
+     - -125 / +1.9
+     - 7,102
+     - 823, 282, 120
+
+The split takes the long writeback leaves away, which should clear most of
+the clock-slew miss once routed; that is not yet measured. It does not touch
+the skew between gated and ungated branches, which sets the insertion and
+skew misses.
+
 Not checked
 -----------
 
