@@ -146,7 +146,8 @@ Clock tree
 ----------
 
 Before the tree is built, the SRAM clock pins are taken off the clock, every
-clock gate of more than 128 flops is split into one copy for each 40 um by
+clock gate of more than 128 flops, or of flops spread over more than 80 um
+in x (``CLOCK_GATE_SPREAD``), is split into one copy for each 40 um by
 half-height region of its flops, the enables are buffered again and the
 gates are sized to ``ICGx5``. Clock wires are estimated as M5. After the tree,
 each SRAM clock pin joins the nearest leaf that clocks ungated flops, and the

@@ -87,6 +87,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
 export CLOCK_GATE_REGION = 40
+export CLOCK_GATE_SPREAD = 80
 export CLOCK_TAPS = 0
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_TRUNK_STEP = 60

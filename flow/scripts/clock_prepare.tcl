@@ -25,10 +25,15 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins freed"
 # the early arrival at its enable. For every gate of more than 128 flops, each
 # copy keeps the gate's inputs and clocks the flops of one region of
 # CLOCK_GATE_REGION um by half the core height, from the middle of its flops.
+# A smaller gate is split the same way when its flops spread over more than
+# CLOCK_GATE_SPREAD um in x: group 0's slot-1 writeback gate had 36 flops over
+# 228 um, and the tree ran a 160 um leaf wire to them, with 230 ps of clock
+# slew at TT (runs/routed_first_pass.rst).
 set unit [$block getDbUnitsPerMicron]
 set region [expr {round($::env(CLOCK_GATE_REGION) * $unit)}]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set spread_limit [expr {round($::env(CLOCK_GATE_SPREAD) * $unit)}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -39,13 +44,19 @@ set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set regions {}
+  set xs {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm getInst] ne $gate} {
       lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
       dict lappend regions [list [expr {$x / $region}] [expr {$y >= $middle}]] $iterm
     }
   }
-  if {[dict size $regions] < 2 || [llength [$gated_net getITerms]] <= 128} {
+  if {[dict size $regions] < 2} {
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  if {[llength [$gated_net getITerms]] <= 128 && $spread <= $spread_limit} {
     continue
   }
 
