@@ -26,7 +26,10 @@ then through `make signoff` at that commit: the sign-off command's whole run
 (`signoff run signoff/canary_ldpc.toml --record`, both modes, SS, TT and FF,
 extracted parasitics, DRC and LVS) and the project's own sign-off scripts.
 The sign-off figures are in `runs/signoff.csv`. Figures that rest on the
-SRAMs' typical-only timing views are estimates.
+SRAMs' typical-only timing views are estimates. Since that commit the flow
+also splits clock gates whose flops spread over 80 um (tried at the tree
+stage only, same record), so `make signoff` at a later commit builds the
+clock tree anew and will not repeat these figures exactly.
 
 | Target | Specification | Result | State |
 | --- | --- | --- | --- |
@@ -82,8 +85,11 @@ floorplan as the default. Setup misses by 252 ps, from the clock tree's
 skew between gated and ungated branches and from data paths longer than the
 period; the clock tree misses its insertion, skew and slew limits. At about
 130,000 placed cells the detailed route needs the machine's whole 48 GB and
-a swap file added by hand, which `make` does not set up. The routed ECO stage
-is written but off (`ROUTE_ECO`) and has not run.
+a swap file added by hand, which `make` does not set up. Splitting clock gates whose
+flops spread wide took the lanes' long writeback leaves out of the tree
+at the tree stage (runs/routed_first_pass.rst); it is on in the flow but
+not yet routed. The routed ECO stage is written but off (`ROUTE_ECO`) and
+has not run.
 
 RTL freeze: the RTL is frozen at commit `08ccbc2`, the last change to
 `rtl/`, and the outline is fixed from its synthesis (specification, RTL
