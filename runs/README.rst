@@ -190,3 +190,12 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0
      - 11,694
      - 23,271
+   * - Clock gates split by spread over 80 um, on run B's placement (``routed_first_pass.rst``)
+     - ecb4820
+     - clock tree
+     - -125
+     - 
+     - 1.9
+     - 
+     - 
+     - 
