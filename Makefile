@@ -28,7 +28,7 @@ ORFS := $(call ORFS_AT,$(PLACE_CORES))
   workload-record synth floorplan place place-gp cts route finish early check-floorplan \
   check-floorplan-placed \
   signoff own-checks check-scan check-reset check-reset-final check-vt \
-  check-utilization check-clock check-floorplan-final stamp-flow views check-views clean \
+  check-utilization check-clock check-floorplan-final stamp-flow views check-views clean route-malloc \
   formal-survivors formal-mutants formal-fanout formal-read-pending formal-assign-bias
 
 all: finish
@@ -112,9 +112,21 @@ route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_2_route.odb
 	$(call ORFS_AT,$(DRT_CORES)) route
 
+# Memory allocator of the detailed route and the routed ECO
+# The router builds a batch of up to 1,024 workers at a time and frees them
+# when the batch ends. With the C library's allocator the freed memory stayed
+# with the process: in run 6's routed ECO it held 47 GB after the first
+# batches, filled the swap file and stalled. With jemalloc it fell to about
+# 10 GB between batches (runs/run6_resistance_aware.rst, Routed ECO).
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = env LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true
+
+route-malloc:
+	@test -r $(ROUTE_MALLOC) || { echo "make: $(ROUTE_MALLOC) is missing; install the libjemalloc2 package (doc/flow.rst, Run time and memory)"; exit 1; }
+
 # Detailed route, kept under its own name as the routed ECO's input
-$(RESULTS)/5_2_route_before_eco.odb: $(RESULTS)/5_1_grt.odb
-	$(call ORFS_AT,$(DRT_CORES)) do-5_2_route
+$(RESULTS)/5_2_route_before_eco.odb: $(RESULTS)/5_1_grt.odb | route-malloc
+	$(ROUTE_ENV) $(call ORFS_AT,$(DRT_CORES)) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
 # Routed ECO in a session of its own, written where the fill step reads
@@ -122,8 +134,8 @@ $(RESULTS)/5_2_route_before_eco.odb: $(RESULTS)/5_1_grt.odb
 # route does, and fewer threads did not lower its memory in the first trial
 # (runs/route_eco_trial.rst), so it runs at the detailed route's count.
 ECO_CORES ?= 12
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_before_eco.odb
-	$(call ORFS_AT,$(ECO_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_before_eco.odb | route-malloc
+	$(ROUTE_ENV) $(call ORFS_AT,$(ECO_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
 finish: route
 	$(call ORFS_AT,$(DRT_CORES)) finish

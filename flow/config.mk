@@ -189,17 +189,21 @@ export GRT_REPAIR_SETUP ?= 1
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 
 # Routed ECO
-# The stage is on. It repairs setup, hold at both corners, slew, capacitance
-# and fanout on the extracted routed wires and routes the changed nets
-# again. Its detailed route passes over the whole die, as the main detailed
-# route does, and reached 42 GB a fifth of the way through its first
-# iteration in the first trial (runs/route_eco_trial.rst): the router keeps
-# every worker of a batch (1,024 at most, fixed in the router) until the
-# batch ends, so its peak follows the die, not the thread count, and the
-# stage needs the swap file that doc/flow.rst describes. ROUTE_ECO = 0
-# passes the detailed route's database through unchanged. Set it here
-# rather than on the command line, so that the flow stamp sees the change.
-export ROUTE_ECO = 1
+# The stage is off. It repairs setup, hold at both corners, slew,
+# capacitance and fanout on the extracted routed wires, and its repairs ran
+# on run 6's route (setup -95.51 to +0.15 ps and hold -12.97 to +5.00 ps by
+# their own estimate, 571 cells). Its detailed route of the 1,195 changed
+# nets then failed twice in this OpenROAD build. In the second attempt the
+# router assigned tracks to those nets alone, yet its first iteration ended
+# with 6.1 million violations; its connectivity check after it then found 874
+# zero-length segments and 4,219 nets whose wires no longer reach their
+# pins, and the session ended in a
+# segmentation fault (runs/run6_resistance_aware.rst, Routed ECO). Until a
+# detailed route on a routed database works, the flow passes the detailed
+# route's database through unchanged, and the misses that the ECO would
+# repair stand in signoff/pending. Set ROUTE_ECO here rather than on the
+# command line, so that the flow stamp sees the change.
+export ROUTE_ECO = 0
 
 # Finishing
 # The fakeram macros have no layout of their own.

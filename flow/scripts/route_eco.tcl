@@ -166,28 +166,55 @@ dict for {name cell} $cells_after {
     }
   }
 }
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  grt::add_net_to_route $net
-}
 puts "Routed ECO: $changed_cells cells added, resized or moved, [dict size $changed] nets to route again"
 
-# Route the changed nets globally
+# Route a set of nets again, globally, and leave guides on those nets alone
+# The routed database keeps every net's global-route guides beside its wires.
+# The detailed router assigns tracks to every net that has guides and lays
+# those wires over the ones that the net already has, so in the first trial
+# of this stage its first iteration counted 2.4 million violations. A net
+# whose wires stand and that has no guides is left as it is, so every net
+# outside the set loses its guides and keeps its wires.
 global_connect
 set res_aware {}
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
   set res_aware -resistance_aware
 }
-global_route {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/5_2_route_eco_congestion.rpt -verbose
+proc route_again {names} {
+  global block res_aware rerouted
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+    dict set rerouted $name 1
+  }
+  global_route {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/5_2_route_eco_congestion.rpt -verbose
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  set kept 0
+  foreach name [dict keys $rerouted] {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+      error "Routed ECO: net $name has no global route"
+    }
+    incr kept
+  }
+  puts "Routed ECO: guides on $kept nets to route, taken off $cleared nets that keep their wires"
+}
+set rerouted {}
+route_again [dict keys $changed]
 step_done "global route"
 
 # Route the changed nets in detail
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. Take the wires off every net of that pin's cell
-# and route again, five times at most.
+# that the ECO did not touch. Route every net of that pin's cell again, from
+# its global route, five times at most.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -197,7 +224,7 @@ for {set round 1} {1} {incr round} {
     break
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $message]
-  set cleared 0
+  set names {}
   foreach {match pin} $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
@@ -205,16 +232,16 @@ for {set round 1} {1} {incr round} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        lappend names [$net getName]
       }
     }
   }
-  if {$round >= 5 || $cleared == 0} {
+  if {$round >= 5 || [llength $names] == 0} {
     error "Routed ECO: detailed route stopped in round $round: $message"
   }
-  puts "Routed ECO: detailed route stopped on a pin without access; $cleared nets unrouted for round [expr {$round + 1}]"
+  puts "Routed ECO: detailed route stopped on a pin without access; [llength $names] nets routed again for round [expr {$round + 1}]"
+  route_again [lsort -unique $names]
 }
 if {![design_is_routed]} {
   error "Routed ECO: nets left unrouted"

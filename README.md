@@ -195,7 +195,9 @@ run to compare.
 The project needs these tools on the `PATH`: `signoff` (the sign-off
 command, which judges every check of the requirements), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog and KLayout, and Python 3 with NumPy and pytest.
+Icarus Verilog and KLayout, Python 3 with NumPy and pytest, and the
+`libjemalloc2` package, whose allocator the detailed route runs with
+(`make` stops before the detailed route without it).
 `.ci/run` installs the Python packages and runs the test command.
 
 | Command | What it does |
