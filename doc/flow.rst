@@ -214,20 +214,32 @@ non-leaf nets a layer range of their own, and ``CLOCK_TRUNK_Y`` moves the
 H-tree's upper levels onto a row of their own; both are off, since neither
 gained on the resistance-aware route in the trials. At global route the
 project's repair fixes slew and capacitance, then setup
-(``GRT_REPAIR_SETUP = 1``), then hold, on the global routes' parasitics. Detailed route runs to the router's own iteration limit, and
+(``GRT_REPAIR_SETUP = 1``), then hold, on the global routes' parasitics.
+Setup is repaired to a margin of 50 ps (``GRT_SETUP_SLACK_MARGIN``) and hold
+to 20 ps (``GRT_HOLD_SLACK_MARGIN``), since on run 6 the detailed route's
+extracted wires took up to 102 ps of setup and 18.9 ps of hold from the
+global routes' estimate, and 106 of the 114 endpoints that then missed setup
+had had less than 50 ps (``runs/run6_resistance_aware.rst``). No run has
+used these margins yet. Detailed route runs to the router's own iteration
+limit, and
 the antenna rounds after it are on. In the H-tree run it ended with no
 violation after ten iterations. Earlier passes stopped it after five
 iterations with whatever violations were left, since at 0.10 the router spent
 20 to 35 minutes an iteration at bank 0's mouth without converging. At about
 130,000 cells that route peaked at 48 GB at 12 threads, which needed a swap
-file.
+file. The router builds a batch of up to 1,024 workers at once and frees
+them when the batch ends; with the C library's allocator the freed memory
+stayed with the process, so the Makefile runs the detailed route and the
+routed ECO with jemalloc (``ROUTE_MALLOC``, the ``libjemalloc2`` package),
+with which the ECO's router fell from 47 GB to 12 GB between batches. Each
+batch still peaks at 42 to 47 GB.
 
 Routed ECO
 ----------
 
 After the detailed route the Makefile runs ``flow/scripts/route_eco.tcl`` in
 an OpenROAD session of its own, through the flow's ``run`` target, at
-``ECO_CORES`` threads (6 by default). The stage reads the detailed route's
+``ECO_CORES`` threads (12 by default), where ``ROUTE_ECO`` is 1. The stage reads the detailed route's
 database, extracts its wires with the platform's extraction rules, and
 annotates both corners with the result, since ASAP7 has one set of rules.
 It then repairs, in this order:
@@ -242,8 +254,9 @@ parasitics, and the nets that it changes are estimated from their Steiner
 trees. Every cell that existed before and kept its master is locked while
 the new and resized cells are legalized. The wires of every net whose pins
 were added, removed, resized or moved are then taken off, those nets alone
-are routed globally, and the detailed router routes them with the flow's
-iteration limit. Last, the stage extracts the wires again and prints its
+are routed globally, every other net loses its global-route guides (the
+router would otherwise lay new wires for it over its own), and the detailed
+router routes them with the flow's iteration limit. Last, the stage extracts the wires again and prints its
 figures before and after the repair, which it also writes to
 ``5_2_route_eco.rpt``.
 
@@ -316,21 +329,21 @@ The global route preparation (``route_prepare.tcl``) runs again in the stage,
 for the layer adjustment and to take any non-default rule off the clock
 nets, which would stop the repair with ``ODB-0445``.
 
-The detailed route of the ECO is the stage's weak point. OpenROAD's router
-works over the whole die on a routed block, however few nets are unrouted,
-and in the first trial (record ``runs/route_eco_trial.rst``) its first
-iteration reached 42 GB at a fifth of the die, at 6 threads, and was stopped
-before it outgrew the machine. The trial's repairs and global route ran,
-but no figure after the ECO has been measured. The router keeps every worker
-of a batch (up to 1,024 workers, a figure fixed in its code) until the batch
-ends, so its peak follows the die's area rather than the thread count: about
-48 GB in every detailed route of this block, at 6, 10 and 12 threads. The
-stage is on (``ROUTE_ECO = 1`` in the Routed ECO section of
-``flow/config.mk``) at the detailed route's thread count, and like the main
-detailed route it needs a swap file on a machine of 48 GB, which ``make``
-does not set up. ``ROUTE_ECO = 0`` passes the detailed route's database
-through unchanged; set it there and not on the command line, so that the
-flow stamp sees the change.
+The detailed route of the ECO is the stage's weak point, and the stage is
+off (``ROUTE_ECO = 0`` in the Routed ECO section of ``flow/config.mk``).
+OpenROAD's router works over the whole die on a routed block, however few
+nets are unrouted, and holds every worker of a batch (up to 1,024 workers,
+a figure fixed in its code) until the batch ends: its memory rises to 42 to
+47 GB in each batch at 12 threads. On run 6 (record
+``runs/run6_resistance_aware.rst``, Routed ECO) the repairs ran and, by
+their estimate, closed setup and hold with 571 cells added or changed, but
+the detailed route of the 1,195 changed nets ended its first iteration with
+6.1 million violations, broke the wires of 4,219 nets that it had been
+given, and crashed. The cause inside the router is not found. With the stage
+off, the detailed route's database goes to fill unchanged; set
+``ROUTE_ECO = 1`` there, not on the command line, so that the flow stamp
+sees the change. The closure instead repairs at global route with margins
+measured on run 6 (Global route).
 
 Run time and memory
 -------------------

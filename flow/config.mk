@@ -180,6 +180,14 @@ export ENABLE_RESISTANCE_AWARE ?= 1
 export CLOCK_ROUTING_LAYERS ?=
 # Setup repair at global route (route_repair.tcl), before the hold repair.
 export GRT_REPAIR_SETUP ?= 1
+# Margins of the repair at global route. On run 6 the detailed route took
+# setup from -0.97 to -95.51 ps at SS and hold from +4.89 to -12.97 ps at FF
+# once extracted. Of the 114 endpoints then missing setup, 106 had had less
+# than 50 ps at global route (the loss: median 27 ps, at most 102 ps); the 67
+# missing hold at FF had had 5.1 to 15.5 ps, and lost at most 18.9 ps
+# (runs/run6_resistance_aware.rst, Global route against extraction).
+export GRT_SETUP_SLACK_MARGIN ?= 50
+export GRT_HOLD_SLACK_MARGIN ?= 20
 
 # Detailed route
 # The router runs to its own iteration limit, and the antenna repair after

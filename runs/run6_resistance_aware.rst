@@ -179,8 +179,11 @@ no antenna round ran. The stage took 3 h 2.8 min in all, with a peak of
 Routed ECO
 ----------
 
-The routed ECO stage (``route_eco.tcl``) started on the routed database. Its
-first step extracted the parasitics (4.3 min, 3.3 GB) and timed the block:
+The routed ECO stage (``route_eco.tcl``) started on the routed database at
+the end of the session that made the route, and was stopped by the session's
+end in its hold repair. In the next session it ran three more times from the
+same database at commit ``a910506`` and after (12 threads). Its first step
+extracted the parasitics (3.9 to 5.7 min, 3.3 GB) and timed the block:
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +193,107 @@ first step extracted the parasitics (4.3 min, 3.3 GB) and timed the block:
      - Detailed route, extracted
    * - Setup (SS)
      - -0.97
-     - -95.51
+     - -95.51 (114 endpoints, TNS -1,601.9 ps)
    * - Hold (FF)
      - +4.89
-     - -12.97
+     - -12.97 (67 endpoints at FF)
 
-Setup lost about 95 ps between the global route's estimate and the
-extraction; the paths behind it were not read before this record landed.
-The ECO's repair was running when the records landed, so its
-before-and-after table, the fill, the GDS, the sign-off run and the
-project's own checks are not in this record.
+Global route against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session of its own timed the global-route database with the global
+routes' parasitics and the routed database with the extracted ones, and
+read the slack of each endpoint that misses after extraction at both
+stages. Of the 114 that miss setup, 89 had less than 30 ps at global route
+and 106 less than 50 ps; the other eight had 50 to 71 ps. The loss from the
+estimate to the extraction has a median of 27 ps, a tenth above 70 ps, and
+at most 102 ps. The 67 endpoints that miss hold at FF had 5.1 to 15.5 ps at
+global route (the hold margin there is 5 ps) and lost 14 ps at the median,
+18.9 ps at most. The missing setup endpoints are lane operand magnitudes
+(25), ``rotated_data`` (29), the shifter's ``coarse_data`` (19), ``slot``
+changes (10), ``name_value`` (8), ``list_valid`` (8) and a few others.
+
+The worst path, from ``u_search.g_unit[3].u_unit.place_low[4]`` to
+``name_value[25]``, shows the kind: the launching ``SDFHx1`` drives 19.8 fF
+through a placement buffer at a slew of 324 ps (203 ps clock-to-output), and
+an ``AND5x1`` drives 17.6 fF at 279 ps before the next buffer. Weak drivers
+on long wires lost the most between the estimate and the extraction.
+The flow now repairs at global route with margins of its own,
+``GRT_SETUP_SLACK_MARGIN = 50`` and ``GRT_HOLD_SLACK_MARGIN = 20`` (ps),
+from these figures; no run has used them yet.
+
+Repairs
+~~~~~~~
+
+Each attempt repaired the same way, and each gave the same figures, by the
+repair's own estimate (the changed nets estimated from Steiner trees, every
+other net extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Slew, capacitance, fanout
+     - 0.9 min
+     - 167 slew violations; 143 buffers in 167 nets, 2 cells resized
+   * - Setup (the worst tenth of the failing endpoints)
+     - 1.3 to 1.6 min
+     - 104 endpoints, -85.16 to +0.15 ps; 10 buffers, 3 removed, 64 cells
+       resized (58 by Vt)
+   * - Hold at SS and FF, with the delay cells freed
+     - 0.3 to 0.6 min
+     - 353 endpoints under the 5 ps margin, -12.97 to +5.00 ps; 354 buffers. It stalled for about
+       200 passes at -1.25 ps on one lane FIFO register's scan input and
+       then at -1.67 ps on ``u_check_state.u_macro/wd_in[32]``, adding a
+       buffer in each pass, before it ended
+   * - Legalize the new and resized cells
+     - 0.1 min
+     - 571 cells, at most 18 um moved; 1,195 nets to route again
+   * - Global route of the changed nets
+     - 2.2 to 3.4 min
+     - no overflow
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route of the changed nets did not end in any attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What happened
+   * - 1: the C library's allocator
+     - Pin access for every cell (12.2 min) and track assignment of 620,673
+       vertical wires, as many as the main route's. The first iteration's
+       memory rose to 29.1 GB at 10% and 47.3 GB at 20% (7.8 min), the
+       machine's memory filled, 20 GB went to swap and the processors stood
+       90% idle while pages moved. Stopped by hand.
+   * - 2: jemalloc (``LD_PRELOAD``)
+     - The same pin access and track assignment. Memory rose to 47.1 GB at
+       20% as before, then fell to 12.0 GB at 30% and rose again to 44.7 GB
+       at 50%: with jemalloc the memory of each batch of workers goes back
+       when the batch ends. But the first batch left 2,374,603 violations.
+       Stopped by hand at 50% of the first iteration.
+   * - 3: jemalloc, and guides only on the changed nets
+     - The routed database keeps every net's global-route guides beside its
+       wires, and the router had assigned tracks to all of them again. With
+       the guides taken off the 122,334 nets that keep their wires, track
+       assignment laid 8,249 wires instead of 620,673. The first iteration
+       still ended with 6,115,219 violations (35.6 min, 27 to 47 GB in each
+       batch); the router's connectivity check after it printed 874
+       zero-length segments and 4,219 nets whose wires no longer reach their
+       pins (``pin not visited``), among them nets that the ECO had not
+       touched, and OpenROAD ended with a segmentation fault. The stage took
+       52.8 min in all, with a peak of 46.7 GB resident.
+
+So in this OpenROAD build the detailed router cannot route a few nets into
+a routed database of this block: it upsets the routing that it is given.
+The cause inside the router was not found. The stage keeps the third
+attempt's guide handling, and the flow now turns it off (``ROUTE_ECO = 0``),
+so that the detailed route's database goes to fill unchanged and the misses
+that the ECO would have repaired stand in ``signoff/pending``. The detailed
+route and the ECO run with jemalloc (``ROUTE_MALLOC`` in the Makefile); its
+effect on the main detailed route has not been measured.
