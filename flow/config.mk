@@ -188,6 +188,12 @@ export GRT_REPAIR_SETUP ?= 1
 # (runs/run6_resistance_aware.rst, Global route against extraction).
 export GRT_SETUP_SLACK_MARGIN ?= 50
 export GRT_HOLD_SLACK_MARGIN ?= 20
+# The sign-off run on run 6's route found 481 pins over the 320 ps slew limit
+# at SS. At global route their slew had been 214 ps or more (median 283 ps,
+# one already over the limit), and extraction raised it by 22% at the
+# median; 461 of the 481 were above 240 ps at global route, which a 25%
+# margin repairs (same record).
+export GRT_SLEW_MARGIN ?= 25
 
 # Detailed route
 # The router runs to its own iteration limit, and the antenna repair after

@@ -20,8 +20,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Stack M5 to M8 through M6 and M7, and M8 to M9, with spread cuts.
-# The default arrays put V6 and V8 cuts closer than the deck allows.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# The default arrays put V6 and V8 cuts closer than the deck allows. A stack
+# under a 1.6 um M8 strap took 14 rows of cuts and left M6 pads 1.536 um
+# tall, over the deck's 640 nm M6 width (M6.W.2, 265 markers in run 6's
+# sign-off run); five rows leave pads of 0.49 to 0.51 um. Run 6's drop was
+# 1.41% on VDD and 1.47% on VSS with 14 rows, against 3% allowed.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply rails

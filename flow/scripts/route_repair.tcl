@@ -16,11 +16,12 @@ set res_aware {}
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
   set res_aware -resistance_aware
 }
-# Setup and hold are repaired here with margins of their own
-# (GRT_SETUP_SLACK_MARGIN, GRT_HOLD_SLACK_MARGIN), which stand for the slack
-# that the detailed route's wires take from the global routes' estimate. The
-# flow's margins (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN) hold again after.
-proc repair_with_margin {kind margin_var flow_var} {
+# Slew, setup and hold are repaired here with margins of their own
+# (GRT_SLEW_MARGIN, GRT_SETUP_SLACK_MARGIN, GRT_HOLD_SLACK_MARGIN), which
+# stand for what the detailed route's wires take from the global routes'
+# estimate. The flow's own settings (SLEW_MARGIN, SETUP_SLACK_MARGIN,
+# HOLD_SLACK_MARGIN) hold again after each repair.
+proc with_margin {margin_var flow_var script} {
   set saved {}
   if {[info exists ::env($flow_var)]} {
     set saved $::env($flow_var)
@@ -28,21 +29,22 @@ proc repair_with_margin {kind margin_var flow_var} {
   if {[env_var_exists_and_non_empty $margin_var]} {
     set ::env($flow_var) $::env($margin_var)
   }
-  repair_timing_helper $kind
+  set code [catch {uplevel 1 $script} result]
   if {$saved eq ""} {
     unset -nocomplain ::env($flow_var)
   } else {
     set ::env($flow_var) $saved
   }
+  return -code $code $result
 }
 global_route -start_incremental
-repair_design_helper
+with_margin GRT_SLEW_MARGIN SLEW_MARGIN {repair_design_helper}
 source $::env(FLOW_SCRIPTS)/clock_leaf_sizes.tcl
 if {[env_var_equals GRT_REPAIR_SETUP 1]} {
-  repair_with_margin -setup GRT_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN
+  with_margin GRT_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN {repair_timing_helper -setup}
   report_worst_slack -max
 }
-repair_with_margin -hold GRT_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN
+with_margin GRT_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN {repair_timing_helper -hold}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
