@@ -345,10 +345,28 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 
    * - Run 6, resistance-aware global route with setup repair (``run6_resistance_aware.rst``)
      - 114743b
-     - detailed route with no violation; timing at global route after repair (global-route parasitics), then extracted before the routed ECO
+     - detailed route with no violation; timing at global route after repair (global-route parasitics), then extracted
      - -0.97 (global route), -95.51 (extracted)
      - 
      - +4.89 (288 hold buffers), -12.97 (extracted, FF)
      - 0 at 0.20
      - 0 router violations
      - 
+   * - Run 6's routed ECO, three attempts (``run6_resistance_aware.rst``, Routed ECO)
+     - a910506, be89642
+     - repairs done (by their estimate -95.51 to +0.15 setup, -12.97 to +5.00 hold, 571 cells); detailed route failed (6.1 million violations after the first iteration, 4,219 broken nets, segmentation fault)
+     - +0.15 (repair's estimate)
+     - 
+     - +5.00 (repair's estimate)
+     - 
+     - 6,115,219 router violations
+     - 
+   * - Run 6 without the ECO, sign-off run (``run6_resistance_aware.rst``, Sign-off run)
+     - 114743b (route), a910506 (sign-off)
+     - fill, final report, GDS and the whole sign-off run: SIGNOFF FAIL (routing, lvs and record fail on pending rows and the record; drc, slack, clocks, electrical open)
+     - -95.5
+     - -1,602
+     - -12.97 (FF)
+     - 0 at 0.20
+     - 265 DRC markers (M6.W.2); routing and LVS clean
+     - 21,466

@@ -297,3 +297,122 @@ so that the detailed route's database goes to fill unchanged and the misses
 that the ECO would have repaired stand in ``signoff/pending``. The detailed
 route and the ECO run with jemalloc (``ROUTE_MALLOC`` in the Makefile); its
 effect on the main detailed route has not been measured.
+
+Sign-off run on the detailed route
+----------------------------------
+
+With the ECO out, the detailed route's database went through the flow's
+finishing steps as it does with ``ROUTE_ECO = 0``: ORFS's ``finish`` target
+(fill, the final report with its extraction, the merged GDS) in a flow
+variant of its own, ``noeco``, whose results folder held copies of run 6's
+results with ``5_2_route_before_eco.odb`` as ``5_2_route.odb`` (13.4 min,
+4.9 GB; the final report 12.1 min of it). Then, with the sign-off
+configuration and the project's scripts of commit ``a910506`` (unchanged
+through ``dcbcdb9``):
+
+.. code-block:: sh
+
+   signoff run signoff/canary_ldpc.toml -D variant=noeco -j 8 --out build/signoff/noeco
+   make -k own-checks RESULTS=$PWD/build/flow/results/asap7/canary_ldpc/noeco \
+     CHECKS=build/checks_noeco VIEWS=build/views_noeco
+
+The sign-off run took 64 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL canary_ldpc (not signed off): 22 passed; failed: routing, lvs, record;
+   open: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 6
+     - Clean rebuild (``clean_rebuild.rst``)
+   * - routing
+     - no short, no open; fails only because ``signoff/pending`` still had
+       a row for it ("nothing fails under the pending row: remove the row")
+     - 466 shorts
+   * - lvs
+     - clean; fails only on its leftover pending row, as routing does
+     - 114 shorts, VDD to VSS among them
+   * - drc
+     - 265 markers, all M6.W.2 (max M6 width 640 nm), on the 136 windows
+       checked; 81,213 markers in 15 rules that stock blocks break too are
+       not judged
+     - 367 markers in 12 rules around bank 0's mouth
+   * - slack
+     - setup -95.5 ps at SS (114 of 71,431 endpoints, TNS -1.602 ns), worst
+       ``u_search.g_unit[3].u_unit.place_low[4]`` to ``name_value[25]``;
+       hold -12.97 ps at FF (62 endpoints) and -3.8 ps at TT (2), both
+       modes
+     - setup -314 ps (1,875 endpoints), hold -12.8 ps at FF
+   * - clocks
+     - port skew passes (clk 40.3 ps at SS against 47.15 ps); clock slew
+       72.2 ps at TT against 60 ps on 103 of 33,868 clock pins, worst
+       ``u_candidate_file.replaceable[17]``
+     - port skew 67.7 ps, clock slew 92 ps on 17 pins
+   * - electrical
+     - slew over 320 ps on 481 pins at SS (worst 396 ps, a lane's
+       ``operand_magnitude[4]``), 93 at TT and 82 at FF, both modes
+     - 319 pins at SS, worst 505 ps
+   * - ir
+     - passes: 1.41% on VDD, 1.47% on VSS (at most 3%)
+     - 2.00% and 2.10%
+   * - power
+     - 140.1 mW at TT on the workload (the SRAMs' share an estimate)
+     - 166.5 mW
+   * - record
+     - fails: cell area 21,466 um2, power 140.06 mW, setup -95.5 ps and wire
+       length 1.2775 m differ from ``runs/signoff.csv`` (the clean rebuild's
+       row), which this run did not rewrite
+     - recorded
+
+Every other check passed: lock, design, bench, size, placement, structure,
+grid, coverage, crossings, macros, parasitics, corners, gatesim, power,
+equiv, ir, exceptions, constrained, sdc, mutants, rtl and goals.
+
+The M6.W.2 markers are 0.054 x 1.536 um, in pairs 3.6 um apart every
+21.6 um in y, across the die: they sit under the M8 straps, where the power
+grid stacks M5 to M8 through M6 and M7. pdngen laid 14 rows of cuts there and
+an M6 pad 1.536 um tall, wider than the deck's 640 nm. ``pdn.tcl`` now caps
+those stacks at five rows (commit ``dcbcdb9``), and a floorplan run of it
+gives M6 pads of 0.49 to 0.51 um; no whole run has used it.
+
+The 481 pins over the slew limit at SS had 214 ps or more at global route
+(median 283 ps; one already over), and extraction raised their slew by 22%
+at the median; 461 of them were over 240 ps at global route. The global
+route's repair now works to a 25% slew margin (``GRT_SLEW_MARGIN``, same
+commit), not yet run.
+
+The project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift through all 16 chains
+     - pass (33,836 flops, 458 to 2,226 a chain)
+   * - Four-state reset, synthesized and routed netlists
+     - pass, both
+   * - Vt mix
+     - pass, 0.0% SLVT
+   * - Utilization
+     - pass, 51.7% at the start
+   * - Clock (extracted)
+     - fail: clk insertion 512.9 ps at SS and 342.8 ps at FF (limit
+       300 ps), setup skew 126.0 ps at SS and 81.0 ps at FF, hold skew
+       103.6 ps at SS (limit 80 ps); pclk passes
+   * - Floorplan and scan rules
+     - fail on one rule: 33,836 of 33,868 scan flops on the chains. The 32
+       left off are the ``fifo_enable`` register's copies that the tree
+       stage adds beside the FIFO clock gates (``clock_prepare.tcl``): each
+       copy takes the original's scan input and enable, so it shifts in
+       step with it, but its output feeds only its gates and no chain.
+       Every other rule passes
+   * - Hand-off views
+     - fail on the model arcs only: the timing models' earliest
+       clock-to-output is later than the flat block's by up to 47.5 ps at
+       SS, 32.4 ps at TT and 24.9 ps at FF (``dec_*`` and ``llr_ready``
+       outputs), against 1 ps allowed; every other read-back passes
