@@ -172,7 +172,7 @@ own-checks: $(OWN_CHECKS)
 
 # Project's own checks on the final database
 check-scan:
-	$(PYTHON) scripts/scan_check.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.txt \
+	$(PYTHON) scripts/scan_check.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/4_scan_chains.txt \
 	  --work $(CHECKS)/scan
 
 check-reset:

@@ -151,7 +151,10 @@ Along each half it visits windows of 20 um, and within a window it takes the
 flops of one clock gate after another, because a hop between differently
 gated branches needs hold delay once the tree is built. No chain ends on the
 first stage of a synchronizer. The chain order is written to
-``scan_chains.txt`` for the shift simulation.
+``scan_chains.txt``. The tree stage copies the ``fifo_enable`` register
+beside its clock gates (Clock tree) and stitches each copy into the
+original's chain, just ahead of it, and writes the order again with the
+copies to ``4_scan_chains.txt``, which the shift simulation reads.
 
 Clock tree
 ----------

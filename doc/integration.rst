@@ -291,7 +291,7 @@ chains, ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
 a chain of odd length delivers its input inverted. The chains follow the
 placement, so their lengths and order change with each rebuild. The flow
 writes the order of every chain, from ``scan_in`` to ``scan_out``, to
-``scan_chains.txt`` beside the final database, and the ATPG setup must be
+``4_scan_chains.txt`` beside the final database, and the ATPG setup must be
 taken from that file.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at up

@@ -20,7 +20,7 @@ progress and ends on a ``PASS`` or ``FAIL`` line.
      - Checks
    * - ``check-scan``
      - ``scan_check.py``
-     - final database, ``scan_chains.txt``
+     - final database, ``4_scan_chains.txt``
      - every chain shifts a random pattern from ``scan_in`` to ``scan_out``
        with its listed length and polarity
    * - ``check-reset``, ``check-reset-final``
@@ -61,7 +61,9 @@ Scan shift
 
 The flow swaps every flop for ``SDFH`` and stitches sixteen chains by
 location, and the stitch script writes the chain order to
-``scan_chains.txt``. ``scan_check.py`` writes the netlist of the database,
+``scan_chains.txt``; the tree stage adds the enable register's copies to
+their original's chain and writes the order again to
+``4_scan_chains.txt``, which the check reads. ``scan_check.py`` writes the netlist of the database,
 generates models of the cells it uses from the kit's Liberty, and simulates
 it in Icarus, in four states, with ``scan_en`` and ``test_mode`` at 1 and both
 clocks running together. (``--simulator verilator`` is also offered, but at

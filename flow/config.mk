@@ -123,6 +123,9 @@ export CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
 export CLOCK_LEAF_FANOUT ?= 32
 export CLOCK_LEAF_SPAN ?= 30
 export CLOCK_ENABLE_FANOUT ?= 48
+# Buffer that carries each scan hop to and between the enable register's
+# copies (clock_prepare.tcl)
+export SCAN_HOP_CELL ?= BUFx2_ASAP7_75t_R
 export CLOCK_TREE_BUILD ?= 1
 export CLOCK_LEAF_CELL ?= BUFx4f_ASAP7_75t_L
 export CLOCK_TREE_COLUMNS ?= 16
