@@ -416,3 +416,43 @@ The project's own checks:
        clock-to-output is later than the flat block's by up to 47.5 ps at
        SS, 32.4 ps at TT and 24.9 ps at FF (``dec_*`` and ``llr_ready``
        outputs), against 1 ps allowed; every other read-back passes
+
+Trials after the sign-off run
+-----------------------------
+
+Two trials ran on copies of run 6's databases, each in a work folder of its
+own, at 4 or 6 threads beside the sign-off run (not the flow's pinned
+counts), to judge the fixes that the sign-off run called for.
+
+Scan: the enable register's copies on the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_prepare.tcl`` now stitches the 32 ``fifo_enable`` copies into their
+original's chain (chain 11), just ahead of the original, in order of x, and
+writes the chain list again as ``4_scan_chains.txt``, which ``make
+check-scan`` reads. The tree stage ran from run 6's placement (``do-cts`` at
+4 threads). A first version hung each hop on the copies' own outputs, which
+drive the FIFO gates' enables: after the tree stage's repair setup stayed at
+-115.2 ps on a gate's enable (run 6's tree stage: +0.01 ps). With each hop
+carried by a buffer of its own beside its driver (``SCAN_HOP_CELL``,
+``BUFx2``), the stage ended as run 6's did: setup +0.01 ps, hold +4.66 ps
+after 3,211 hold buffers. On that tree database the floorplan and scan
+rules pass with 33,868 of 33,868 scan flops on the 16 chains (chain 11 now
+2,257 long), and the shift simulation through all 16 chains passes on it
+(``scan_check.py`` with ``4_scan_chains.txt``, 2,321 cycles, 9.4 min). No
+route or sign-off run has used this tree yet.
+
+Global route with the timing margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route and its repair ran from run 6's tree database (``do-grt`` at 6
+threads) with ``GRT_SETUP_SLACK_MARGIN = 50`` and ``GRT_HOLD_SLACK_MARGIN =
+20`` (the slew margin came later and was not in it). The main route gave
+the same figures as run 6 (setup -39.97 ps, hold -4.80 ps before repair).
+The slew repair inserted 333 buffers in 178 nets. The setup repair found
+2,029 endpoints under the 50 ps margin and took 17.5 minutes; it ended at
++27.22 ps by the global routes' estimate (RSZ-0062: not every endpoint
+reached the margin). The hold repair found 9,247 endpoints under the 20 ps
+margin, against 288 buffers in all at 5 ps on run 6, and after 2,300 passes
+it had added 2,571 buffers, stalling at one lane FIFO register's scan input
+at +5.07 ps. GRT_RESULT_PLACEHOLDER

@@ -33,8 +33,9 @@ failed only on leftover pending rows (both are clean), record on figures
 that differ from `runs/signoff.csv` (the clean rebuild's row); drc, slack,
 clocks and electrical are open. Figures that rest on the SRAMs'
 typical-only timing views are estimates. The commits after run 6
-(`33a87be`, `dcbcdb9`) change the global-route repair's margins and the
-power grid's via stacks, and have not been through a whole run.
+(`33a87be`, `dcbcdb9`, `a6302be`) change the global-route repair's
+margins, the power grid's via stacks and the scan stitching of the enable
+register's copies, and have not been through a whole run.
 
 | Target | Specification | Result (run 6) | State |
 | --- | --- | --- | --- |
@@ -47,7 +48,7 @@ power grid's via stacks, and have not been through a whole run.
 | Standard cells | about 50,000 (150,000 allowed by the limits) | 112,877 after synthesis (105,011 without buffers and ties); 120,911 placed, fill, taps and macros aside | over the plan, restated in the specification |
 | Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | pass: 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 in control | met |
 | Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on the routed netlist | met |
-| Scan | 16 chains, none mixing clocks, every scan flop on a chain | 16 chains of 458 to 2,226 flops; shift simulation through all 16 passes; 32 copies of the `fifo_enable` register that the tree stage adds are on no chain (33,836 of 33,868) | open |
+| Scan | 16 chains, none mixing clocks, every scan flop on a chain | 16 chains of 458 to 2,226 flops; shift simulation through all 16 passes; 32 copies of the `fifo_enable` register that the tree stage adds were on no chain (33,836 of 33,868); stitched at `a6302be`, where a tree-stage trial has all 33,868 on the chains and the shift simulation passes | open until a whole run |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the routed netlists | met |
 | Outline | 4:1, 52% starting utilization | 514.08 x 128.52 um die, 51.7% at the start | fixed |
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
@@ -90,8 +91,9 @@ Open (each with its row in `signoff/pending`):
   timing margins at global route is in `runs/run6_resistance_aware.rst`.
 - Slew (481 pins at SS) and clock slew (103 clock pins at TT).
 - DRC: the power grid's via stacks, fixed at `dcbcdb9`, not yet run.
-- Scan: the 32 `fifo_enable` copies need stitching into their original's
-  chain.
+- Scan: the 32 `fifo_enable` copies are stitched into their original's
+  chain since `a6302be` (a tree-stage trial passes the chain and shift
+  checks); no whole run has used it yet.
 - The clock tree's insertion (513 ps) and skew (126 ps) against the
   project's limits of 300 and 80 ps.
 - The Liberty models' earliest clock-to-output.
