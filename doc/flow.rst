@@ -222,8 +222,12 @@ Setup is repaired to a margin of 50 ps (``GRT_SETUP_SLACK_MARGIN``) and hold
 to 20 ps (``GRT_HOLD_SLACK_MARGIN``), since on run 6 the detailed route's
 extracted wires took up to 102 ps of setup and 18.9 ps of hold from the
 global routes' estimate, and 106 of the 114 endpoints that then missed setup
-had had less than 50 ps (``runs/run6_resistance_aware.rst``). No run has
-used these margins yet. Detailed route runs to the router's own iteration
+had had less than 50 ps (``runs/run6_resistance_aware.rst``). A trial of
+the two timing margins at global route on run 6's tree reached +27.2 ps of
+setup by the global routes' estimate after 17.5 minutes of setup repair,
+but its hold repair worked on 9,247 endpoints under 20 ps and had added
+3,221 buffers after 2,960 passes when the record landed; no whole run has
+used the margins yet. Detailed route runs to the router's own iteration
 limit, and
 the antenna rounds after it are on. In the H-tree run it ended with no
 violation after ten iterations. Earlier passes stopped it after five

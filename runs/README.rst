@@ -370,3 +370,21 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0 at 0.20
      - 265 DRC markers (M6.W.2); routing and LVS clean
      - 21,466
+   * - Scan stitching of the enable register's copies, tree stage on run 6's placement (``run6_resistance_aware.rst``, Trials)
+     - a6302be
+     - clock tree with its repair (placement parasitics); chain and shift checks on the tree database pass
+     - +0.01
+     - 
+     - +4.66 (3,211 hold buffers)
+     - 
+     - 
+     - 
+   * - Global route with 50 ps setup and 20 ps hold margins on run 6's tree (``run6_resistance_aware.rst``, Trials)
+     - 33a87be
+     - global route; hold repair still running when recorded (global-route parasitics)
+     - +27.22 after setup repair (2,029 endpoints under the margin)
+     - 
+     - +5.07 (3,221 buffers after 2,960 passes, 9,247 endpoints under the margin)
+     - 0 at 0.20
+     - 
+     - 
