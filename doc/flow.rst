@@ -226,7 +226,7 @@ had had less than 50 ps (``runs/run6_resistance_aware.rst``). A trial of
 the two timing margins at global route on run 6's tree reached +27.2 ps of
 setup by the global routes' estimate after 17.5 minutes of setup repair,
 but its hold repair worked on 9,247 endpoints under 20 ps and had added
-3,221 buffers after 2,960 passes when the record landed; no whole run has
+3,260 buffers after 3,000 passes, when it was stopped; no whole run has
 used the margins yet. Detailed route runs to the router's own iteration
 limit, and
 the antenna rounds after it are on. In the H-tree run it ended with no

@@ -381,10 +381,10 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 
    * - Global route with 50 ps setup and 20 ps hold margins on run 6's tree (``run6_resistance_aware.rst``, Trials)
      - 33a87be
-     - global route; hold repair still running when recorded (global-route parasitics)
+     - global route; hold repair stopped by hand at 3,000 passes (global-route parasitics)
      - +27.22 after setup repair (2,029 endpoints under the margin)
      - 
-     - +5.07 (3,221 buffers after 2,960 passes, 9,247 endpoints under the margin)
+     - +5.07 (3,260 buffers after 3,000 passes, 9,247 endpoints under the margin)
      - 0 at 0.20
      - 
      - 

@@ -456,8 +456,9 @@ reached the margin). The hold repair found 9,247 endpoints under the 20 ps
 margin, against 288 buffers in all at 5 ps on run 6, and after 2,300 passes
 it had added 2,571 buffers, and 3,221 after 2,960 passes (0.6% of area),
 about one a pass, while the worst endpoint, one lane FIFO register's scan
-input, stayed at +5.07 ps. It was still running when this record landed, so
-the margins' cost is not known in full: at this rate the hold margin alone
+input, stayed at +5.07 ps. It was stopped by hand at 3,000 passes (3,260
+buffers) to free the machine for CI, so the margins' cost is not known in
+full: at this rate the hold margin alone
 would add several thousand buffers at global route, against 288 on run 6.
 A whole run must judge ``GRT_HOLD_SLACK_MARGIN`` at global route before its
 detailed route starts.
