@@ -88,37 +88,39 @@ the same interfaces.
      - Earliest to latest clock pin (ps)
    * - ``clk``
      - SS
-     - 734.7
-     - 617.1 to 884.1
+     - 440.1
+     - 348.8 to 512.9
    * - ``clk``
      - TT
-     - 551.2
+     - 346.0
      - not measured
    * - ``clk``
      - FF
-     - 444.0
-     - 372.6 to 547.9
+     - 292.4
+     - 234.7 to 342.8
    * - ``pclk``
      - SS
-     - 259.1
-     - 222.6 to 296.0
+     - 192.2
+     - 165.4 to 222.2
    * - ``pclk``
      - TT
-     - 183.5
+     - 134.6
      - not measured
    * - ``pclk``
      - FF
-     - 140.2
-     - 118.7 to 163.7
+     - 102.4
+     - 88.3 to 118.8
 
-These are the clean rebuild's figures with extracted parasitics. The latest
-``clk`` pin is an SRAM clock pin. The insertion delay of ``clk`` misses the
-limit of 300 ps that the project's clock check derives, and the skew among
-the registers next to the ports misses the sign-off limit of 47.15 ps at SS
-(67.7 ps) and TT (49.6 ps). Both misses are listed in ``signoff/pending``.
-The closure of the clock tree is meant to lower the arrival, so the parent's
+These are run 6's figures with extracted parasitics (record
+``runs/run6_resistance_aware.rst``): the mean arrivals from the sign-off
+command's run, the earliest and latest clock pins from the project's clock
+check. The insertion delay of ``clk`` misses the limit of 300 ps that the
+project's clock check derives (listed in ``signoff/pending``); the skew
+among the registers next to the ports meets the sign-off limit of 47.15 ps
+(40.3 ps at SS, 29.6 ps at TT). The block is not signed off, and the
+closure of the clock tree is meant to lower the arrival, so the parent's
 balance must be set again on the final figures. The arrival also differs by
-corner (735 ps at SS, 444 ps at FF), so check the balance at both.
+corner (440 ps at SS, 292 ps at FF), so check the balance at both.
 
 The budgets below are the delay that the parent may use outside the block,
 from its launching clock edge to the pin for an input, and from the pin to
