@@ -15,7 +15,9 @@ parent's cells. The edges named in this guide are those of R0.
 
 The block is not signed off yet. The figures in this guide come from the
 clean rebuild, ``make signoff`` on commit ``b96f5e9`` (record
-``runs/clean_rebuild.rst``), and they will change with the closure runs.
+``runs/clean_rebuild.rst``), except the clock arrivals and the supply drop,
+which come from run 6's sign-off run (record
+``runs/run6_resistance_aware.rst``); they will change with the closure runs.
 Figures that rest on the SRAMs' typical-only views are estimates, and are
 marked so.
 
@@ -228,12 +230,14 @@ fed through these straps alone, so your grid must connect to every one of
 them.
 
 The static drop inside the block, with ideal supplies at the M9 straps and
-at the power of the sustained workload (166.5 mW at TT), was 2.00% of the
-supply on ``VDD`` (14.0 mV) and 2.10% on ``VSS`` (14.7 mV) in the clean
-rebuild. The limit of 3% per rail covers the block and its parent together,
-because their drops add. The block takes 2.1%, which leaves 0.9% (about
-6 mV at 0.7 V) for the parent's grid from its supply to the straps on each
-rail. Both the power and the drop are estimates, because the SRAMs' power
+at the power of the sustained workload (140.1 mW at TT), was 1.41% of the
+supply on ``VDD`` (9.9 mV) and 1.47% on ``VSS`` (10.3 mV) in run 6's
+sign-off run (2.00% and 2.10% at 166.5 mW in the clean rebuild). The limit
+of 3% per rail covers the block and its parent together, because their
+drops add. The block takes 1.5%, which leaves 1.5% (about 10 mV at 0.7 V)
+for the parent's grid from its supply to the straps on each rail. Since
+commit ``dcbcdb9`` the grid's M5-to-M8 via stacks have five rows of cuts
+instead of fourteen, which no drop run has measured yet. Both the power and the drop are estimates, because the SRAMs' power
 comes from their typical-only Liberty and the 3 mW for each SRAM that the
 specification adds.
 
