@@ -388,3 +388,12 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0 at 0.20
      - 
      - 
+   * - Run 7, global-route margins, five-row via stacks, scan copies stitched (``run7_margins.rst``)
+     - 0277bbe
+     - global route repair, hold repair running when recorded (placement, then global-route parasitics)
+     - -0.06 (tree), -42.13 (global route before repair), +23.57 (after setup repair to 50 ps)
+     - 
+     - +4.74 (tree, 3,433 hold buffers), -5.70 (global route before repair)
+     - 0 at 0.20
+     - 
+     - 
