@@ -89,6 +89,11 @@ Open (each with its row in `signoff/pending`):
   crash), so it is off. The global route's repair now works to margins
   measured on run 6 (50 ps setup, 20 ps hold, 25% slew); a trial of the
   timing margins at global route is in `runs/run6_resistance_aware.rst`.
+  Run 7 (`runs/run7_margins.rst`, commit `0277bbe`) took them to global
+  route: setup +23.57 ps after its repair by the global routes' estimate,
+  but the 20 ps hold margin put 8,968 endpoints under repair, about one
+  buffer a pass, and the run had not left that repair when the records
+  landed.
 - Slew (481 pins at SS) and clock slew (103 clock pins at TT).
 - DRC: the power grid's via stacks, fixed at `dcbcdb9`, not yet run.
 - Scan: the 32 `fifo_enable` copies are stitched into their original's
