@@ -16,7 +16,7 @@ module canary_apb_regs (
 
   input  logic         core_reset,
   input  logic         config_pending,
-  input  logic [175:0] counters,
+  input  logic [207:0] counters,
 
   output logic         config_changed,
   output logic [120:0] config_value
@@ -148,8 +148,8 @@ module canary_apb_regs (
       3'd2: counter_value = counters[95:64];
       3'd3: counter_value = counters[127:96];
       3'd4: counter_value[15:0] = counters[143:128];
-      3'd5: counter_value[15:0] = counters[159:144];
-      3'd6: counter_value[15:0] = counters[175:160];
+      3'd5: counter_value = counters[175:144];
+      3'd6: counter_value = counters[207:176];
       default: counter_value = 32'd0;
     endcase
   end

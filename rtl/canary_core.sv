@@ -36,8 +36,8 @@ module canary_core
   output logic [143:0] best_read_data,
 
   output logic [15:0]  figure_iteration_cycles,
-  output logic [15:0]  figure_recovery_start_cycles,
-  output logic [15:0]  figure_recovery_cycles
+  output logic [31:0]  figure_recovery_start_cycles,
+  output logic [31:0]  figure_recovery_cycles
 );
 
   localparam int SELECT_SLICES = CIRCULANT / 8;

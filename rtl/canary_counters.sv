@@ -11,10 +11,10 @@ module canary_counters (
   input  logic         frame_error,
 
   input  logic [15:0]  figure_iteration_cycles,
-  input  logic [15:0]  figure_recovery_start_cycles,
-  input  logic [15:0]  figure_recovery_cycles,
+  input  logic [31:0]  figure_recovery_start_cycles,
+  input  logic [31:0]  figure_recovery_cycles,
 
-  output logic [175:0] counters
+  output logic [207:0] counters
 );
 
   logic [3:0]   increment;

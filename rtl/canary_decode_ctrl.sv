@@ -635,7 +635,10 @@ module canary_decode_ctrl
   assign state_save_request = state_step >= 5'(STATE_SAVE_FIRST) && state_step < 5'(STATE_SAVE_FIRST + STATE_WORDS);
   assign state_save_word = 4'(state_step - 5'(STATE_SAVE_FIRST));
 
-  // Measure the longest iteration, first read to first read, which is far below the timer's wrap
+  // Measure the longest iteration, first read to first read. The pipeline
+  // never stalls, and an iteration takes at most 820 cycles at 36 lanes
+  // (specification, Latency), so the 10-bit timer cannot wrap between two
+  // first reads of one decode.
   always_ff @(posedge clk) begin
     if (rst) begin
       iteration_timer <= 10'd0;

@@ -75,15 +75,17 @@ module canary_ldpc #(
   logic         best_read;
   logic [5:0]   best_read_address;
   logic [143:0] best_read_data;
+  logic         llr_ready_unit;
+  logic         dec_valid_unit;
   logic         delivered;
   logic         delivered_pass;
   logic         delivered_recovered;
 
   logic [15:0]  figure_iteration_cycles;
-  logic [15:0]  figure_recovery_start_cycles;
-  logic [15:0]  figure_recovery_cycles;
-  logic [175:0] counters_core;
-  logic [175:0] counters_apb;
+  logic [31:0]  figure_recovery_start_cycles;
+  logic [31:0]  figure_recovery_cycles;
+  logic [207:0] counters_core;
+  logic [207:0] counters_apb;
 
   logic         config_changed;
   logic         config_pending;
@@ -141,11 +143,18 @@ module canary_ldpc #(
   );
 
   // stream ports
+  // The port units clear their handshake flops one edge after rst_ports
+  // rises, so both handshake outputs are also held low while rst_ports is
+  // high: no beat is taken from the fourth clk edge after rst_n falls until
+  // the units leave reset.
+  assign llr_ready = llr_ready_unit & ~rst_ports;
+  assign dec_valid = dec_valid_unit & ~rst_ports;
+
   canary_llr_in u_llr_in (
     .clk                   (clk),
     .rst                   (rst_ports),
     .llr_valid             (llr_valid),
-    .llr_ready             (llr_ready),
+    .llr_ready             (llr_ready_unit),
     .llr_last              (llr_last),
     .llr_data              (llr_data),
     .load_allowed          (load_allowed),
@@ -168,7 +177,7 @@ module canary_ldpc #(
     .best_read           (best_read),
     .best_read_address   (best_read_address),
     .best_read_data      (best_read_data),
-    .dec_valid           (dec_valid),
+    .dec_valid           (dec_valid_unit),
     .dec_ready           (dec_ready),
     .dec_last            (dec_last),
     .dec_data            (dec_data),
@@ -228,7 +237,7 @@ module canary_ldpc #(
   );
 
   canary_snapshot_sync #(
-    .WIDTH(176)
+    .WIDTH(208)
   ) u_snapshot_sync (
     .clk           (clk),
     .snapshot_core (counters_core),

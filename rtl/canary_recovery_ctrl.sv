@@ -46,8 +46,8 @@ module canary_recovery_ctrl
   output logic [31:0]  output_status,
   input  logic         output_busy,
 
-  output logic [15:0]  figure_recovery_start_cycles,
-  output logic [15:0]  figure_recovery_cycles
+  output logic [31:0]  figure_recovery_start_cycles,
+  output logic [31:0]  figure_recovery_cycles
 );
 
   typedef enum logic [3:0] {
@@ -102,9 +102,9 @@ module canary_recovery_ctrl
 
   logic         recovering;
   logic         start_timing;
-  logic [15:0]  recovery_timer;
-  logic [15:0]  recovery_start_longest;
-  logic [15:0]  recovery_longest;
+  logic [31:0]  recovery_timer;
+  logic [31:0]  recovery_start_longest;
+  logic [31:0]  recovery_longest;
 
   // Take the configuration with the codeword's first beat
   always_ff @(posedge clk) begin
@@ -337,19 +337,21 @@ module canary_recovery_ctrl
     end
   end
 
-  // Time recovery from the failed zero test of the main decode; a recovery ends long before the timer wraps
+  // Time recovery from the failed zero test of the main decode. A recovery
+  // has no upper bound (a search pass waits for the previous dec_last), so the
+  // timer is as wide as its register and stops at all ones instead of wrapping.
   assign start_timing = state == DECODE && decode_done && !decode_converged;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      recovery_timer <= 16'd0;
-      recovery_start_longest <= 16'd0;
-      recovery_longest <= 16'd0;
+      recovery_timer <= 32'd0;
+      recovery_start_longest <= 32'd0;
+      recovery_longest <= 32'd0;
     end else begin
       if (start_timing) begin
-        recovery_timer <= 16'd1;
-      end else begin
-        recovery_timer <= recovery_timer + 16'd1;
+        recovery_timer <= 32'd1;
+      end else if (recovery_timer != 32'hFFFF_FFFF) begin
+        recovery_timer <= recovery_timer + 32'd1;
       end
       if (state == TRIAL && decode_first_read && trials_run == 4'd1 && recovery_timer > recovery_start_longest) begin
         recovery_start_longest <= recovery_timer;

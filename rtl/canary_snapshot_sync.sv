@@ -1,7 +1,7 @@
 // Counter snapshot crossing
 
 module canary_snapshot_sync #(
-  parameter int WIDTH = 176
+  parameter int WIDTH = 208
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] snapshot_core,
