@@ -162,7 +162,7 @@ OWN_CHECKS := check-scan check-reset check-reset-final check-vt check-utilizatio
 
 signoff: finish
 	@status=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/full & pid=$$!; \
+	$(SIGNOFF) --record --out $(BUILD)/signoff/full & pid=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	wait $$pid || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failures above; misses must stand in signoff/pending"; fi; \

@@ -191,6 +191,14 @@ export GRT_REPAIR_SETUP ?= 1
 # (runs/run6_resistance_aware.rst, Global route against extraction).
 export GRT_SETUP_SLACK_MARGIN ?= 50
 export GRT_HOLD_SLACK_MARGIN ?= 20
+# Ahead of the hold repair, hold_delay.tcl buffers every register input
+# under the hold margin whose setup slack has room for a buffer, in batches:
+# run 7's hold repair at this margin took about one endpoint a pass on
+# 8,968 endpoints, most of them scan hops (runs/run7_margins.rst). A BUFx2
+# adds about 13 ps at FF; 150 ps of setup slack leaves room for two at SS.
+export GRT_HOLD_DELAY_MARGIN ?= 20
+export GRT_HOLD_DELAY_SETUP_FLOOR ?= 150
+export HOLD_DELAY_CELL ?= BUFx2_ASAP7_75t_R
 # The sign-off run on run 6's route found 481 pins over the 320 ps slew limit
 # at SS. At global route their slew had been 214 ps or more (median 283 ps,
 # one already over the limit), and extraction raised it by 22% at the

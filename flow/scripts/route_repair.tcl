@@ -44,6 +44,10 @@ if {[env_var_equals GRT_REPAIR_SETUP 1]} {
   with_margin GRT_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN {repair_timing_helper -setup}
   report_worst_slack -max
 }
+if {[env_var_exists_and_non_empty GRT_HOLD_DELAY_MARGIN]} {
+  source $::env(FLOW_SCRIPTS)/hold_delay.tcl
+  report_worst_slack -min
+}
 with_margin GRT_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN {repair_timing_helper -hold}
 detailed_placement
 check_placement -verbose
