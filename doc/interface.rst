@@ -140,9 +140,10 @@ A beat is taken at a rising ``clk`` edge with ``llr_valid`` and ``llr_ready``
 both high. Beat ``k`` of a codeword carries block column ``k`` (0 to 127), and
 ``llr_last`` marks beat 127. ``llr_valid`` may drop between beats for any
 number of cycles. ``llr_ready`` is high while the block can take beats of the
-codeword being loaded. It is low during a core reset and for at most 8 cycles
-after ``rst_n`` rises, and between codewords until the previous codeword's
-decision is in saved-best.
+codeword being loaded. It is low during a core reset (see Resets) and for at
+most 8 cycles after ``rst_n`` rises, and between codewords until the previous
+codeword's decision is in saved-best. It is high at all other times, through
+every beat of a codeword and of a discarded frame.
 
 ``llr_last`` is the frame boundary. If it comes on a beat other than 127, or if
 beat 127 comes without it, the codeword is discarded through the next beat with
@@ -158,8 +159,9 @@ both high. Each codeword that is loaded without a framing error gives 114 beats,
 block columns 0 to 113 in order (the sector and its tag), and ``dec_last`` marks
 beat 113. Codewords are delivered in the order they were loaded. While
 ``dec_valid`` is high and ``dec_ready`` low, ``dec_data``, ``dec_status`` and
-``dec_last`` hold. ``dec_valid`` is 0 during a core reset; a core reset during a
-stream ends it without its remaining beats.
+``dec_last`` hold, and ``dec_valid`` stays high until its beat is taken, except
+in a core reset. ``dec_valid`` is 0 during a core reset (see Resets), and a
+core reset during a stream ends it without its remaining beats.
 
 Status word
 ~~~~~~~~~~~
@@ -200,15 +202,21 @@ Resets
 
 Each reset port is synchronized by two flops of its own clock. The core reset
 then passes one more register, which is copied beside each group of units, so
-a core reset takes effect three edges after ``rst_n`` falls, the core ports are
-quiet from the fourth edge, and the core releases three edges after ``rst_n``
-rises. An APB reset takes effect two edges after ``presetn`` falls, so the APB
-port is quiet from the third edge, and it releases two edges after
-``presetn`` rises. A reset pulse must span at least two edges of its clock. While a domain is in reset
-its ports accept nothing: ``llr_ready`` and ``dec_valid`` are 0 in a core
-reset, and ``pready`` is 0 in an APB reset. A core register read over APB can
-still complete with ``pslverr`` for up to 3 ``pclk`` cycles after ``rst_n``
-rises, until the APB side has seen the core leave its reset.
+a core reset takes effect three ``clk`` edges after ``rst_n`` falls, and the
+core releases three edges after ``rst_n`` rises. An APB reset takes effect two
+``pclk`` edges after ``presetn`` falls, and it releases two edges after
+``presetn`` rises. A reset pulse must span at least two edges of its clock.
+
+While a domain is in reset its ports accept nothing. ``llr_ready`` and
+``dec_valid`` are held low while the port units are in reset, so both read 0
+when sampled at the fourth ``clk`` edge after ``rst_n`` falls, and no beat is
+taken at that edge or at any later edge until the core releases. ``pready``
+is 0 from the third ``pclk`` edge after ``presetn`` falls until the APB side
+releases.
+
+The APB side sees a core reset within 4 ``clk`` plus 4 ``pclk`` cycles of
+``rst_n`` falling (``pslverr``, ``STATUS.core_reset`` and ``config_pending``),
+and sees it end within 3 ``clk`` plus 3 ``pclk`` cycles of ``rst_n`` rising.
 
 APB registers
 -------------
@@ -219,8 +227,9 @@ completes in its first access cycle (``pready`` high with ``penable``), except
 after ``presetn`` rises, when ``pready`` stays low until the synchronized reset
 releases (at most 3 ``pclk`` cycles). A write to a read-only register or an
 access to an unmapped address completes with ``pslverr`` and changes nothing;
-such a read returns 0. An access to a core register (marked core below) while
-the core is in reset completes at once with ``pslverr`` and reads 0.
+such a read returns 0. An access to a core register (marked core below)
+completes at once with ``pslverr`` and reads 0 while the APB side sees a core
+reset (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +324,15 @@ The reset values of ``TRIAL_POLICY`` are 0x10F (trial 0 erases candidates 0
 to 3), then 0x001, 0x002, 0x004, 0x008, 0x003, 0x005 and 0x006 (trials 1 to 7
 flip one or two of the first candidates).
 
-Counters are 32 bits and wrap. The APB side asks the core for a fresh
-snapshot of all counters continuously, so a change in the core reaches the APB
-registers within 6 ``pclk`` plus 3 ``clk`` cycles. A read meanwhile returns the
-previous snapshot.
+The four counts (``CODEWORDS`` to ``FRAME_ERRORS``) are 32 bits and wrap.
+``RECOVERY_START_CYCLES`` and ``RECOVERY_CYCLES`` are 32 bits too, and the
+recovery timer behind them stops at 4,294,967,295 instead of wrapping, so a
+longer interval reads as 4,294,967,295. The APB side asks the core for a fresh
+snapshot of every core register continuously, so a change in the core
+reaches the APB registers within 6 ``pclk`` plus 3 ``clk`` cycles. A read
+meanwhile returns the previous snapshot. A read shows every count whose beat
+(the accepted ``dec_last`` beat, or the beat that shows a framing error) came
+more than 7 ``pclk`` plus 5 ``clk`` cycles before the read completes.
 
 Configuration
 -------------
@@ -337,6 +351,14 @@ A core reset returns the core's copy to the reset values, and the APB side
 sends the registers again when the reset ends (``config_pending`` reads 1
 meanwhile). A codeword whose first beat is accepted before that copy has
 arrived uses the reset values or the registers' values; the order is free.
+
+An APB reset returns the RW registers to their reset values and sets
+``config_pending``, and the APB side sends the reset values to the core when
+its reset ends. The core finishes the codeword it is decoding with the
+configuration it took at that codeword's first beat, and takes the reset
+values from the next codeword on. After an APB reset, a codeword whose first
+beat is accepted before ``config_pending`` reads 0 uses the previous
+configuration or the reset values, each whole.
 
 Where requests meet
 -------------------
@@ -367,5 +389,5 @@ Where requests meet
      - the load or stream is abandoned; after the reset the next beat on
        ``llr_data`` is taken as column 0
    * - APB reset during a decode
-     - the decode completes with its configuration; later codewords use the
-       reset values
+     - the decode completes with its configuration, and later codewords take
+       the reset values as given in Configuration

@@ -8,7 +8,7 @@
 # endpoints, most of them scan hops, and had not ended after hours.
 set margin $::env(GRT_HOLD_DELAY_MARGIN)
 set setup_floor $::env(GRT_HOLD_DELAY_SETUP_FLOOR)
-set cell [get_lib_cells */$::env(HOLD_DELAY_CELL)]
+set cell $::env(HOLD_DELAY_CELL)
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 
 # Collect the inputs that need delay and have room for it
