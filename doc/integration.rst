@@ -189,8 +189,12 @@ keeps working.
      - three ``clk`` edges after ``rst_n`` falls
      - two ``pclk`` edges after ``presetn`` falls
    * - Ports during the reset
-     - ``llr_ready`` and ``dec_valid`` are 0 from the fourth edge on. An
-       access over APB to a core register completes at once with
+     - ``llr_ready`` and ``dec_valid`` read 0 when sampled at the fourth
+       ``clk`` edge after ``rst_n`` falls, and no beat is taken at that edge
+       or at any later edge until the core releases. The APB side sees the
+       reset within 4 ``clk`` plus 4 ``pclk`` cycles of ``rst_n`` falling
+       (``pslverr``, ``STATUS.core_reset`` and ``config_pending``). From then
+       on an access over APB to a core register completes at once with
        ``pslverr`` and reads 0, and the configuration registers answer as
        usual.
      - ``pready`` is 0 from the third edge on, so no APB transfer
@@ -203,14 +207,15 @@ keeps working.
    * - After the reset
      - The core releases three edges after ``rst_n`` rises, and
        ``llr_ready`` rises within 8 cycles. The next accepted beat is
-       column 0 of a new codeword. The APB side sends the configuration
-       again (``STATUS.config_pending`` reads 1 meanwhile), and a core
-       register access can still end with ``pslverr`` for up to 3 ``pclk``
-       cycles.
+       column 0 of a new codeword. The APB side sees the reset end within
+       3 ``clk`` plus 3 ``pclk`` cycles of ``rst_n`` rising. It sends the
+       configuration again (``STATUS.config_pending`` reads 1 meanwhile).
      - ``pready`` stays 0 until the synchronized reset releases, at most 3
        ``pclk`` cycles after ``presetn`` rises. The codeword being decoded
-       finishes with the configuration it started with, and later codewords
-       use the reset values.
+       finishes with the configuration it started with. A codeword whose
+       first beat is accepted before ``STATUS.config_pending`` reads 0 uses
+       the previous configuration or the reset values, each whole, and later
+       codewords use the reset values.
 
 A core reset in the middle of a stream ends it without its remaining beats,
 and a partly loaded codeword is dropped without counting a framing error. The

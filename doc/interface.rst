@@ -355,10 +355,11 @@ arrived uses the reset values or the registers' values; the order is free.
 An APB reset returns the RW registers to their reset values and sets
 ``config_pending``, and the APB side sends the reset values to the core when
 its reset ends. The core finishes the codeword it is decoding with the
-configuration it took at that codeword's first beat, and takes the reset
-values from the next codeword on. After an APB reset, a codeword whose first
-beat is accepted before ``config_pending`` reads 0 uses the previous
-configuration or the reset values, each whole.
+configuration it took at that codeword's first beat. After an APB reset, a
+codeword whose first beat is accepted before ``config_pending`` reads 0 uses
+the previous configuration or the reset values, each whole. A codeword that
+starts later uses the registers' values, which are the reset values until you
+write them.
 
 Where requests meet
 -------------------

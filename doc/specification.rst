@@ -110,12 +110,12 @@ follows.
 
 2. **Search pass.** The pass walks the 64 posterior addresses ``w``. At each
    step it reads both banks at ``w``, copies the two columns' hard decisions
-   (in natural order) to saved-best word ``w``, and issues names. For each of
-   the two columns, bank 0's first, every listed UC whose layer contains the
-   column names one variable: for UC ``(L, r)`` and column ``c`` with shift
-   ``s``, the variable ``(r + s) mod 72`` of ``c``. Names are issued in UC-list
-   order, four a cycle at most. A step takes one cycle, or ``ceil(names / 4)``
-   cycles when it has more than four names.
+   (in natural order) to saved-best word ``w``, and issues names. Every listed
+   UC whose layer contains one of the two columns names one variable of that
+   column: for UC ``(L, r)`` and column ``c`` with shift ``s``, the variable
+   ``(r + s) mod 72`` of ``c``. Bank 0's column issues its names first, then
+   bank 1's, each in UC-list order, four a cycle at most. A step takes one
+   cycle, or ``ceil(names / 4)`` cycles when it has more than four names.
 
    Each name carries the variable's address and its posterior magnitude
    \|P\| (6 bits). The candidate file takes every name in issue order:
@@ -347,12 +347,15 @@ Latency
      - Limit at 36 lanes
    * - ``iteration_cycles``
      - the largest interval from the first read of an iteration to the first
-       read of the next iteration of the same decode
+       read of the next iteration of the same decode. A decode that stops
+       after its first iteration also sets it, because the next iteration's
+       first read comes before the zero test.
      - 420
      - 820
    * - ``recovery_start_cycles``
      - from the failed zero test of the main decode's last iteration to the
-       first read of the first trial, with up to 16 UCs
+       first read of the first trial, with up to 16 UCs. A recovery in which
+       no trial runs leaves it unchanged.
      - 256
      - 256
    * - ``recovery_cycles``
@@ -405,8 +408,10 @@ Each clock domain can be reset alone:
   and the configuration is sent to the core again when the reset ends.
 * An APB reset (``presetn`` low) returns the APB registers to their reset
   values. The core finishes its current codeword with the configuration it
-  took at that codeword's start, and takes the reset values from the next
-  codeword on.
+  took at that codeword's start, and later codewords take the reset values
+  once they have crossed to the core. After an APB reset, a codeword whose
+  first beat is accepted before ``config_pending`` reads 0 uses the previous
+  configuration or the reset values, each whole.
 
 Configuration crosses to the core by a request and acknowledge handshake, and
 the core takes it when it accepts the first beat of a codeword. Counters cross
