@@ -434,9 +434,12 @@ placement are in the floorplan section of the implementation flow document.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``08ccbc2``, the last change to ``rtl/``. From
-then on an RTL change needs a reason from a report, a review finding or a
-failing test, and the change and its reason are listed in the README.
+The RTL was frozen at commit ``08ccbc2``. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the change and
+its reason are listed in the README. One change has been made since, at
+commit ``9be5931`` (the stream handshakes in a core reset and the width of
+the two recovery figures), and the layout is built again from its
+synthesis.
 
 The outline follows from the frozen synthesis (``make synth``): 17,613 um2 of
 standard cells and 15,106 um2 of macros at the 52% starting utilization need
