@@ -39,12 +39,25 @@ ERASED = model.Config(max_iter=1, trial_iter=1, channel_map=0x0C080400)
 RANK_6 = model.Config(max_iter=1, trial_iter=1, trials=1, channel_map=0x0C080400,
                       policy=[0x040, 0x001, 0x002, 0x004, 0x008, 0x003, 0x005, 0x006])
 
+# Eight failing trials of 11 iterations at 36 lanes, or of 22 at 72 lanes,
+# run the recovery timer past 65,536 cycles.
+LONG_TRIALS = model.Config(max_iter=1, trial_iter=11)
+LONG_TRIALS_72 = model.Config(max_iter=1, trial_iter=22)
+
+# One trial, so that a search pass held behind a stalled stream is cheap to
+# finish.
+ONE_TRIAL = model.Config(max_iter=1, trials=1)
+
 CONFIGS = [("reset values", RESET), ("main decode of one iteration", SHORT),
            ("every register changed", CUSTOM), ("channel magnitude 0 mapped to 0", ERASED),
-           ("one trial flipping candidate 6", RANK_6)]
+           ("one trial flipping candidate 6", RANK_6), ("eight trials of 11 iterations", LONG_TRIALS),
+           ("eight trials of 22 iterations", LONG_TRIALS_72), ("main decode of one iteration, one trial", ONE_TRIAL)]
 
 # Cases for one configuration's run only, kept out of the other case lists
 CONFIG_ONLY = {"rank_6", "lane_offset"}
+
+# Cases for the long recovery runs, kept out of every other list
+LONG_ONLY = {"long_trials", "long_trials_72", "held_stream", "held_search"}
 
 
 def log(message):
@@ -166,6 +179,18 @@ def stuck(code, rng, variables, error_rate=0.001, weak_rate=0.05):
     llr = model.soft_read(codeword, int(rng.integers(1 << 30)), error_rate=error_rate, weak_rate=weak_rate)
     for variable in variables:
         llr[variable] = ((1 - int(codeword[variable])) << 2) | 3
+    return llr
+
+
+def weak_checks(code, graph, rng, variable):
+    """Soft read with one variable wrong at full confidence and, in each of
+    its three checks, one other variable read right at magnitude 0."""
+    codeword = random_codeword(code, rng)
+    llr = model.soft_read(codeword, int(rng.integers(1 << 30)), error_rate=0.001, weak_rate=0.05)
+    llr[variable] = ((1 - int(codeword[variable])) << 2) | 3
+    for check in graph.variable_checks[variable]:
+        other = int(rng.choice([v for v in graph.check_variables[check] if v != variable]))
+        llr[other] = int(codeword[other]) << 2
     return llr
 
 
@@ -394,6 +419,33 @@ def build_cases(code):
     add("rank_6", 4, lambda rng: (pairs(rng), "four pairs of wrong variables, each pair sharing a check"),
         lambda r: third_unit_at_6(code, latest["llr"], RANK_6, r), 21, attempts=200)
 
+    # eight failed trials, long enough for the recovery timer to pass 65,536
+    def fails_every_trial(result):
+        return not result.passed and not result.uc_limit and result.trials_run == 8
+
+    def fails_at_both_lengths(result):
+        if not fails_every_trial(result) or not 11 <= result.uc_count <= 13:
+            return False
+        latest["result_72"] = model.decode_codeword(code, latest["llr"], LONG_TRIALS_72)
+        return fails_every_trial(latest["result_72"])
+
+    def four_cycles(rng):
+        latest["llr"] = stuck(code, rng, [v for _ in range(4) for v in graph.cycle(rng, 3)])
+        return latest["llr"]
+
+    add("long_trials", 5, lambda rng: (four_cycles(rng), "four sets of three wrong variables on 6-cycles"),
+        fails_at_both_lengths, 40, attempts=40)
+    long_case = cases["long_trials"]
+    cases["long_trials_72"] = Case("long_trials_72", 6, long_case.llr, latest["result_72"], long_case.note)
+    log(f"long_trials_72: {model.describe(latest['result_72'])}")
+
+    # a converging codeword that streams while the next one fails behind it
+    add("held_stream", 7, lambda rng: (noisy(code, rng, 0.0025), "random errors at 0.25%"),
+        lambda r: r.main_converged and r.iterations == 1, 42)
+    add("held_search", 7, lambda rng: (weak_checks(code, graph, rng, int(rng.integers(model.BITS))),
+                                       "one wrong variable with a magnitude-0 neighbour in each of its checks"),
+        lambda r: not r.main_converged and not r.uc_limit and r.trials_run == 1, 41)
+
     # converging codewords for the workload
     fillers = []
     for index in range(14):
@@ -414,7 +466,8 @@ def arrange(cases, fillers):
         order.append(next(fill) if entry == "f" else cases[entry])
     workload = len(order)
     for name in ["converged_first", "converged_several", "diverged", "custom_recovered", "custom_uc_limit",
-                 "file_overflow", "exact_17", "rank_6", "lane_offset"]:
+                 "file_overflow", "exact_17", "rank_6", "lane_offset", "long_trials", "long_trials_72",
+                 "held_stream", "held_search"]:
         order.append(cases[name])
     return order, workload
 
@@ -435,8 +488,11 @@ def categories(order, workload):
         "FILE_OVERFLOW": [i for i, r in enumerate(results) if file_overflow(r)],
     }
     for name, indices in listed.items():
-        listed[name] = [i for i in indices if order[i].name not in CONFIG_ONLY]
-    listed["CUSTOM_CONFIG"] = [i for i, case in enumerate(order) if case.config != 0 and i >= workload]
+        listed[name] = [i for i in indices if order[i].name not in CONFIG_ONLY | LONG_ONLY]
+    listed["CUSTOM_CONFIG"] = [i for i, case in enumerate(order)
+                               if case.config != 0 and i >= workload and case.name not in LONG_ONLY]
+    for name in ["long_trials", "long_trials_72", "held_stream", "held_search"]:
+        listed[name.upper()] = [i for i, case in enumerate(order) if case.name == name]
     return listed
 
 

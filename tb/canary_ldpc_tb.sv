@@ -37,9 +37,9 @@ module canary_ldpc_tb;
   localparam int SNAPSHOT_PCLK = 4;
 
   // Judge llr_ready and dec_valid by rst_n as sampled RESET_LAG edges earlier.
-  // The core reset acts three edges after rst_n moves (two synchronizer flops
-  // and a copy register), and the port registers follow on the next edge.
-  localparam int RESET_LAG = 4;
+  // Both must read 0 from the fourth edge after rst_n falls to the third edge
+  // after it rises, which are the edges whose sample three edges back is low.
+  localparam int RESET_LAG = 3;
 
   // Judge a core-register access only this long after rst_n last moved,
   // because the reset state reaches the APB domain through synchronizers.
@@ -759,8 +759,8 @@ module canary_ldpc_tb;
              recovered_count, frame_error_count);
   endtask
 
-  // Read the figure registers and hold them to the limits and to the ports
-  task automatic check_figures();
+  // Read the three figure registers
+  task automatic read_figures();
     logic [31:0] value;
     wait_snapshot();
     apb_read(ADDRESS_ITERATION_CYCLES, value);
@@ -771,8 +771,10 @@ module canary_ldpc_tb;
     figure_recovery = int'(value);
     $display("figures: iteration_cycles %0d, recovery_start_cycles %0d, recovery_cycles %0d", figure_iteration,
              figure_recovery_start, figure_recovery);
+  endtask
 
-    // An iteration reads all 384 circulants, one every 72 / LANES cycles
+  // An iteration reads all 384 circulants, one every 72 / LANES cycles
+  function automatic void check_iteration_figure();
     if (interval_seen) begin
       if (figure_iteration < iteration_reads || figure_iteration > iteration_limit) begin
         fail($sformatf("ITERATION_CYCLES %0d outside %0d..%0d", figure_iteration, iteration_reads, iteration_limit));
@@ -780,6 +782,12 @@ module canary_ldpc_tb;
     end else if (figure_iteration > iteration_limit) begin
       fail($sformatf("ITERATION_CYCLES %0d above %0d", figure_iteration, iteration_limit));
     end
+  endfunction
+
+  // Read the figure registers and hold them to the limits and to the ports
+  task automatic check_figures();
+    read_figures();
+    check_iteration_figure();
 
     // Recovery walks 64 search steps before the first trial read
     if (trial_seen) begin
@@ -867,6 +875,13 @@ module canary_ldpc_tb;
   endtask
 
   // Resets
+
+  // Pick a point inside a clk cycle, clear of both edges
+  function automatic realtime random_phase();
+    int span;
+    span = int'(period_ns * 1000.0) - 120;
+    return 0.05 + real'($urandom_range(span)) / 1000.0;
+  endfunction
 
   // Classify a core-register access by the settled core reset state
   function automatic int core_state_at(input realtime started);

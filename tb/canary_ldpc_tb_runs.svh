@@ -12,6 +12,9 @@
   int uc_layer_list[$];
   int candidate_full_list[$];
   int config_list[$];
+  int long_trials_list[$];
+  int held_stream_list[$];
+  int held_search_list[$];
 
   // Fill the case lists from the catalog
   task automatic load_catalog();
@@ -28,6 +31,13 @@
     foreach (ONE_LAYER_16[i]) uc_layer_list.push_back(ONE_LAYER_16[i]);
     foreach (FILE_OVERFLOW[i]) candidate_full_list.push_back(FILE_OVERFLOW[i]);
     foreach (CUSTOM_CONFIG[i]) config_list.push_back(CUSTOM_CONFIG[i]);
+    if (lanes == 72) begin
+      foreach (LONG_TRIALS_72[i]) long_trials_list.push_back(LONG_TRIALS_72[i]);
+    end else begin
+      foreach (LONG_TRIALS[i]) long_trials_list.push_back(LONG_TRIALS[i]);
+    end
+    foreach (HELD_STREAM[i]) held_stream_list.push_back(HELD_STREAM[i]);
+    foreach (HELD_SEARCH[i]) held_search_list.push_back(HELD_SEARCH[i]);
   endtask
 
   // Estimate the decode iterations a codeword needs from its status
@@ -118,6 +128,16 @@
     return config_max_iter(codeword_config[codeword]) * iteration_limit + FIXED_LATENCY;
   endfunction
 
+  // Find a codeword's delivery record
+  function automatic int delivery_index(input int codeword);
+    for (int i = deliveries.size() - 1; i >= 0; i--) begin
+      if (deliveries[i].codeword == codeword) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   // workload: sustained stream with short gaps, figures
 
   int figures_read = 0;
@@ -167,11 +187,16 @@
     $display("FIGURE recovery_cycles %0d", figure_recovery);
   endtask
 
-  // recovery: by trial 0, by trial 2 after trial 1, failed every trial
+  // recovery: by trial 0, by trial 2 after trial 1, failed every trial, then
+  // eight failed trials longer than 65,536 cycles
 
   task automatic run_recovery();
     int list[$];
-    watchdog_cycles = 30000;
+    int long_case;
+    int index;
+    int trial_reads;
+    longint ceiling;
+    watchdog_cycles = 100000;
     list.push_back(cheapest_case(recovered_first_list));
     list.push_back(cheapest_case(recovered_later_list));
     list.push_back(cheapest_case(failed_list));
@@ -181,6 +206,32 @@
     wait_delivered(60000);
     check_counters();
     check_figures();
+    check_latencies();
+
+    // Fail eight trials of 11 iterations (22 at 72 lanes) after a one-iteration decode
+    long_case = long_trials_list[0];
+    $display("eight failing trials of %0d iterations on codeword %0d", config_trial_iter(codeword_config[long_case]),
+             long_case);
+    send_codeword(long_case);
+    wait_delivered(80000);
+    check_counters();
+    read_figures();
+    check_iteration_figure();
+
+    // Expect every trial iteration's reads, and no more than the codeword's own latency
+    index = delivery_index(long_case);
+    trial_reads = 8 * config_trial_iter(codeword_config[long_case]) * iteration_reads;
+    ceiling = (index < 0) ? 0 : deliveries[index].latency - config_max_iter(codeword_config[long_case]) * iteration_reads;
+    $display("RECOVERY_CYCLES %0d after eight failed trials, expected %0d to %0d", figure_recovery,
+             trial_reads + SEARCH_STEPS, ceiling);
+    if (figure_recovery < trial_reads + SEARCH_STEPS || longint'(figure_recovery) > ceiling) begin
+      fail($sformatf("RECOVERY_CYCLES %0d outside %0d..%0d after eight failed trials of %0d reads", figure_recovery,
+                     trial_reads + SEARCH_STEPS, ceiling, trial_reads / 8));
+    end
+    if (figure_recovery_start < SEARCH_STEPS || figure_recovery_start > RECOVERY_START_LIMIT) begin
+      fail($sformatf("RECOVERY_START_CYCLES %0d outside %0d..%0d", figure_recovery_start, SEARCH_STEPS,
+                     RECOVERY_START_LIMIT));
+    end
     check_latencies();
   endtask
 
@@ -273,13 +324,25 @@
     check_figures();
   endtask
 
-  // backpressure: dec_ready low across the next codeword's convergence and failure
+  // backpressure: dec_ready low across the next codeword's convergence, its
+  // failure, and a search pass held for 70,000 cycles
+
+  localparam int STREAM_HOLD_CYCLES = 70000;
 
   task automatic run_backpressure();
     int first;
     int second;
     int third;
-    watchdog_cycles = 15000;
+    int source;
+    int waiting;
+    int index;
+    longint hold_start;
+    longint waiting_loaded;
+    longint source_last;
+    longint floor_start;
+    longint ceiling_start;
+    longint ceiling_recovery;
+    watchdog_cycles = 90000;
     first = default_case(converged_one_list);
     second = default_case(converged_several_list);
     third = cheapest_case(recovered_first_list);
@@ -306,6 +369,60 @@
     join
     wait_delivered(60000);
     check_counters();
+
+    // Hold a stream for 70,000 cycles while the next codeword's search pass waits
+    source = held_stream_list[0];
+    waiting = held_search_list[0];
+    waiting_loaded = 0;
+    fork
+      begin
+        send_codeword(source);
+        send_codeword(waiting);
+      end
+      begin
+        wait_out_beat(source, 50);
+        ready_hold_low = 1'b1;
+        hold_start = cycle;
+        $display("dec_ready low for %0d cycles at beat %0d of codeword %0d", STREAM_HOLD_CYCLES, out_beat, source);
+        wait_loaded(waiting);
+        foreach (expect_queue[i]) begin
+          if (expect_queue[i].codeword == waiting) begin
+            waiting_loaded = expect_queue[i].loaded_cycle;
+          end
+        end
+        $display("codeword %0d loaded %0d cycles into the hold", waiting, waiting_loaded - hold_start);
+        while (cycle - hold_start < STREAM_HOLD_CYCLES) begin
+          @(posedge clk);
+        end
+        ready_hold_low = 1'b0;
+        while (delivery_index(source) < 0) begin
+          @(posedge clk);
+        end
+        source_last = last_dec_last_cycle;
+      end
+    join
+    wait_delivered(20000);
+    check_counters();
+    read_figures();
+    check_iteration_figure();
+
+    // The search pass starts after the held dec_last, the zero test came one decode after the load
+    floor_start = source_last + SEARCH_STEPS - (waiting_loaded + decode_cycles(waiting));
+    ceiling_start = source_last + RECOVERY_START_LIMIT - (waiting_loaded + iteration_reads);
+    $display("RECOVERY_START_CYCLES %0d behind the held stream, expected %0d to %0d", figure_recovery_start,
+             floor_start, ceiling_start);
+    if (longint'(figure_recovery_start) < floor_start || longint'(figure_recovery_start) > ceiling_start) begin
+      fail($sformatf("RECOVERY_START_CYCLES %0d outside %0d..%0d with the search pass held %0d cycles",
+                     figure_recovery_start, floor_start, ceiling_start, source_last - waiting_loaded));
+    end
+
+    // The recovery ends within the codeword's own latency
+    index = delivery_index(waiting);
+    ceiling_recovery = (index < 0) ? 0 : deliveries[index].latency - iteration_reads;
+    if (figure_recovery < figure_recovery_start || longint'(figure_recovery) > ceiling_recovery) begin
+      fail($sformatf("RECOVERY_CYCLES %0d outside %0d..%0d", figure_recovery, figure_recovery_start,
+                     ceiling_recovery));
+    end
   endtask
 
   // framing: gaps, llr_last early and late
@@ -426,12 +543,61 @@
     start_traffic();
   endtask
 
+  // Short core reset with a frame queued behind it
+  task automatic probe_core_reset(input int low_edges, input int codeword, input string where);
+    int release_edge;
+    int ready_edge;
+
+    // Queue the frame only after the fall has moved the reset epoch, or the
+    // source would drop it as cut short
+    @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b0;
+    #(0.01);
+    send_frame(codeword, IN_BEATS);
+    $display("core reset %s, %0d edges low", where, low_edges);
+
+    // Expect both handshakes low from the fourth edge until the release
+    release_edge = low_edges + 3;
+    for (int edge_count = 1; edge_count <= release_edge; edge_count++) begin
+      @(posedge clk);
+      if (edge_count >= 4) begin
+        if (llr_valid !== 1'b1 || dec_ready !== 1'b1) begin
+          fail($sformatf("bench let llr_valid or dec_ready fall at edge %0d of the reset", edge_count));
+        end
+        if (llr_ready !== 1'b0) begin
+          fail($sformatf("llr_ready high with llr_valid at edge %0d after rst_n fell (%s)", edge_count, where));
+        end
+        if (dec_valid !== 1'b0) begin
+          fail($sformatf("dec_valid high with dec_ready at edge %0d after rst_n fell (%s)", edge_count, where));
+        end
+      end
+      if (edge_count == low_edges) begin
+        #(random_phase());
+        rst_n = 1'b1;
+      end
+    end
+
+    // Expect llr_ready within 8 cycles of the rise
+    ready_edge = 3;
+    while (llr_ready !== 1'b1 && ready_edge <= READY_AFTER_RESET) begin
+      @(posedge clk);
+      ready_edge++;
+    end
+    if (llr_ready !== 1'b1) begin
+      fail($sformatf("llr_ready still low %0d edges after rst_n rose (%s)", ready_edge, where));
+    end else begin
+      $display("llr_ready high at edge %0d after rst_n rose", ready_edge);
+    end
+  endtask
+
   task automatic run_core_reset();
     int kept;
     int loaded;
     int decoded;
     int streamed;
     int pending_polls;
+    int beat;
     realtime pclk_edge;
     logic [31:0] data;
     watchdog_cycles = 25000;
@@ -468,6 +634,28 @@
     core_reset_with_traffic(streamed, 240);
     wait_delivered(20000);
     ready_percent = 100;
+
+    // Short resets in mid-load with llr_valid high on every cycle
+    gap_percent = 0;
+    repeat (3) begin
+      beat = $urandom_range(120, 1);
+      send_codeword(loaded);
+      while (in_beat < beat) begin
+        @(posedge clk);
+      end
+      probe_core_reset($urandom_range(7, 2), loaded, $sformatf("after load beat %0d", in_beat));
+      wait_delivered(20000);
+    end
+
+    // Short resets in mid-stream with dec_ready high
+    repeat (3) begin
+      beat = $urandom_range(100, 1);
+      send_codeword(streamed);
+      wait_out_beat(streamed, beat);
+      probe_core_reset($urandom_range(7, 2), streamed, $sformatf("after output beat %0d", out_beat));
+      wait_delivered(20000);
+    end
+    gap_percent = 10;
 
     // Keep a configuration across a reset in mid-decode
     stop_traffic();
