@@ -6,10 +6,15 @@
 # flow's repair mends one endpoint a pass and updates the global routes in
 # between; at a 20 ps margin it added about one buffer a pass on nearly 9,000
 # endpoints, most of them scan hops, and had not ended after hours.
+# insert_buffer reroutes the changed nets on every call (0.6 s each here), so
+# each round edits the database directly and leaves its last buffer to
+# insert_buffer, whose global route update then routes the whole round.
 set margin $::env(GRT_HOLD_DELAY_MARGIN)
 set setup_floor $::env(GRT_HOLD_DELAY_SETUP_FLOOR)
 set cell $::env(HOLD_DELAY_CELL)
-set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $cell]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
 
 # Collect the inputs that need delay and have room for it
 proc hold_delay_inputs {margin setup_floor} {
@@ -40,15 +45,28 @@ foreach round {1 2 3} {
   puts "Hold delay round $round: [llength $inputs] inputs under $margin ps, worst $worst ps"
 
   # Insert one buffer beside each register
-  foreach input $inputs {
-    set pin [lindex $input 0]
-    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$register getLocation] x y
+  foreach input [lrange $inputs 0 end-1] {
+    set iterm [sta::sta_to_db_pin [lindex $input 0]]
     set name hold_delay_${round}_$added
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
-      -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    set net [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $iterm connect $delayed
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
     incr added
   }
+
+  # Insert the last one through the resizer, which routes the round
+  set pin [lindex $inputs end 0]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set name hold_delay_${round}_$added
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+  incr added
   estimate_parasitics -global_routing
 }
 set left [llength [hold_delay_inputs $margin $setup_floor]]
