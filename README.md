@@ -110,11 +110,24 @@ Open (each with its row in `signoff/pending`):
   measured.
 - Release 1.0 waits for SIGNOFF PASS.
 
-RTL freeze: the RTL is frozen at commit `08ccbc2`, the last change to
-`rtl/`, and the outline is fixed from its synthesis (specification, RTL
-freeze and outline). An RTL change after the freeze needs a reason from a
-report, a review finding or a failing test, and is listed here. None has
-been made.
+RTL freeze: the RTL was frozen at commit `08ccbc2`, and the outline is fixed
+from its synthesis (specification, RTL freeze and outline). An RTL change
+after the freeze needs a reason from a report, a review finding or a failing
+test, and is listed here. One has been made, at commit `9be5931`, and the
+layout is built again from its synthesis (run 8); run 6's layout, on which
+the figures above rest, has the frozen RTL:
+
+- `llr_ready` and `dec_valid` are held low while the port units are in
+  reset. They are flops that the port units' reset clears one edge after it
+  takes effect, so they read 1 at the fourth `clk` edge after `rst_n` fell
+  and a beat could be handed over while the units were in reset. The bench's
+  core_reset run failed on this (a beat handed over at edge 4 after load
+  beats 93, 29 and 7) before the change and passes after it.
+- `RECOVERY_CYCLES` and `RECOVERY_START_CYCLES` are 32 bits, and the timer
+  behind them stops at all ones. It was 16 bits and wrapped at 65,536
+  cycles, which long trials and a search pass held behind a stalled
+  `dec_ready` exceed; the bench's recovery and backpressure runs read
+  14,328 and 3,709 before the change and 68,806 and 69,245 after it.
 
 Known weaknesses: the block holds about 120,000 placed cells against the
 plan's 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a
