@@ -195,10 +195,12 @@ export GRT_HOLD_SLACK_MARGIN ?= 20
 # under the hold margin whose setup slack has room for a buffer, in batches:
 # run 7's hold repair at this margin took about one endpoint a pass on
 # 8,968 endpoints, most of them scan hops (runs/run7_margins.rst). A BUFx2
-# adds about 13 ps at FF; 150 ps of setup slack leaves room for two at SS.
+# adds about 13 ps at FF, and 150 ps of setup slack leaves room for three at
+# SS.
 export GRT_HOLD_DELAY_MARGIN ?= 20
 export GRT_HOLD_DELAY_SETUP_FLOOR ?= 150
 export HOLD_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+export HOLD_DELAY_STEP ?= 13
 # The sign-off run on run 6's route found 481 pins over the 320 ps slew limit
 # at SS. At global route their slew had been 214 ps or more (median 283 ps,
 # one already over the limit), and extraction raised it by 22% at the
