@@ -230,7 +230,19 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
 # route's database through unchanged, and the misses that the ECO would
 # repair stand in signoff/pending. Set ROUTE_ECO here rather than on the
 # command line, so that the flow stamp sees the change.
-export ROUTE_ECO = 0
+#
+# ROUTE_ECO = vt runs route_eco_vt.tcl instead: it mends the last setup,
+# hold and slew misses by swapping cells between RVT and LVT alone, which
+# moves no pin and no wire, so the routed database needs no routing. Run 8's
+# sign-off run missed by 31 ps of setup on 8 endpoints, 0.8 ps of hold on one
+# SRAM address pin and 3.4 ps of slew on 5 pins (runs/run8_rtl_change.rst).
+# The setup margin covers the difference between this stage's extraction and
+# the sign-off command's; an LVT cell on a hold miss goes back to RVT only
+# where its output keeps 40 ps of setup slack.
+export ROUTE_ECO = vt
+export VT_ECO_SETUP_MARGIN = 20
+export VT_ECO_HOLD_MARGIN = 3
+export VT_ECO_SETUP_ROOM = 40
 
 # Finishing
 # The fakeram macros have no layout of their own.

@@ -1,7 +1,7 @@
 # Routed ECO
 
 # Pass the detailed route's database through when the stage is off
-if {!$::env(ROUTE_ECO)} {
+if {$::env(ROUTE_ECO) eq "0"} {
   file copy -force $::env(RESULTS_DIR)/5_2_route_before_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
   puts "Routed ECO: off (ROUTE_ECO = 0), the detailed route's database passed through"
   exit
@@ -85,6 +85,20 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 step_done "read the routed database"
 
+# Swap threshold voltages alone where ROUTE_ECO is vt
+# This needs no global route set up, and keeps the clock nets' rules.
+if {$::env(ROUTE_ECO) eq "vt"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  define_process_corner -ext_model_index 0 X
+  extract_routed $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+  set before [eco_figures $::env(REPORTS_DIR)/5_route_drc.rpt]
+  report_worst_slack -max
+  report_worst_slack -min
+  step_done "extract and time"
+  source $::env(FLOW_SCRIPTS)/route_eco_vt.tcl
+  exit
+}
+
 # Set up global routing as the flow's global route stage does
 # This also takes any non-default rule off the clock nets, which would stop
 # the repair with ODB-0445.
@@ -102,6 +116,7 @@ set before [eco_figures $::env(REPORTS_DIR)/5_route_drc.rpt]
 report_worst_slack -max
 report_worst_slack -min
 step_done "extract and time"
+
 
 # Estimate the nets that the repair changes from their Steiner trees
 # Every other net keeps its extracted parasitics. The global routes that the
