@@ -104,3 +104,106 @@ the router's own ``DRT-0267`` lines:
 The peaks are as high as run 6's, but with jemalloc the memory falls back to
 about 5 GB between batches, and the swap file stayed unused; the machine is
 also faster than run 6's (synthesis to the tree in 25 minutes against 40).
+
+The remaining iterations took the violations to 8,925, 590, 99, 22, 20, 20
+and 0 (13.5, 6.5, 1.3, 1.2, 0.5, 0.4 and 2.8 min). The stage took 1 h 10 min
+with a peak of 48.9 GB by its ``Elapsed`` line (run 6: 3 h 3 min), and the
+antenna check after it found no violation. Fill, the final report and the
+GDS took about 5 minutes.
+
+Sign-off run
+------------
+
+``make signoff`` then ran the sign-off command with ``--record`` and the
+project's checks beside it, on the routed database with the ECO off
+(``ROUTE_ECO = 0`` at commit ``7ec7ba0``). From the command's report and the
+checks' own lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 8
+     - Run 6
+   * - Setup, SS, func
+     - -31.1 ps on 8 of 71,623 endpoints (TNS -96.7 ps), worst
+       ``group[4].pass2_half`` to ``group[4].lane[2]`` ``operand_magnitude[4]``
+     - -95.5 ps on 114
+   * - Hold, FF, both modes
+     - -0.8 ps on 1 endpoint, ``u_sign0.address_q[5]`` to the SRAM's
+       ``addr_in[5]``
+     - -12.97 ps on 62 (and -3.8 ps at TT)
+   * - Slew, SS, both modes
+     - 5 pins over 320 ps, worst 323.4 ps
+     - 481 pins, worst 396 ps
+   * - Clock slew, TT, both modes
+     - 114.8 ps on 99 of 33,982 clock pins, worst
+       ``u_candidate_file.replaceable[3]``
+     - 72.2 ps on 103
+   * - DRC
+     - 2 markers of M4.S.1 at (337.50, 72.07); no M6.W.2
+     - 265 M6.W.2
+   * - rtl
+     - fails: 597 registers unmatched (the lane FIFOs' ``fifo[1]`` bits
+       in most lanes, ``u_decode_ctrl.s1_rotate``, ``u_search.next_names``),
+       30 undecided; equiv, gate-level simulation, LVS and crossings pass
+     - passes
+   * - Scan shift, 16 chains
+     - passes, 33,982 of 33,982 scan flops on the chains
+     - 33,836 of 33,868
+   * - Floorplan and scan rules
+     - pass
+     - chain coverage failed
+   * - Vt mix
+     - 0% SLVT, 6.4% LVT of 131,995 cells
+     - 0%, 5.6%
+   * - Utilization
+     - 51.7% at the start; 59.5% in the database (reported only)
+     -
+   * - Clock tree (project limits 300 and 80 ps)
+     - clk insertion 521.3 ps, setup skew 129.0 ps, hold skew 84.2 ps at
+       SS; 347.8 ps and 81.4 ps at FF
+     - 512.9 ps, 126.0 ps, 103.6 ps
+   * - Views
+     - the models' earliest clock-to-output up to 112.4 ps later than the
+       flat block's at SS (``llr_ready``), 80.5 ps at TT, 59.7 ps at FF
+     - up to 47.5 ps
+
+Two findings are new. The rtl check's unmatched registers are not yet
+explained: the equivalence check against the synthesized netlist and the
+gate-level simulation pass, and the check's note lists 8,487 registers of the
+final netlist without partner, among them registers whose scan or data input
+now comes through a hold-delay buffer. The clock slew rose from 72 to 115 ps:
+on the tree stage's database, read at TT with placement parasitics, the
+pins over 50 ps are nearly all behind the copies of the clock gates
+(``gate_leaf*``), each an ICGx5 that drives a leaf of up to 32 registers
+(``CLOCK_LEAF_FANOUT``); the leaf buffers' sizing (``clock_leaf_sizes.tcl``)
+does not reach them.
+
+Vt ECO
+------
+
+The last setup, hold and slew misses are small, and the ECO that adds cells
+cannot be routed in this OpenROAD build (run 6). ``ROUTE_ECO = vt``
+(commit ``2feaf11``) swaps cells between RVT and LVT alone, which moves no
+pin and no wire. It ran on run 8's detailed route in a flow variant of its
+own (``vteco``, the earlier stages' results linked from run 8), then fill,
+the final report and the GDS. Its own extraction read exactly what the
+sign-off run read before the swaps:
+
+.. code-block:: text
+
+   Vt ECO                                 Before        After
+   Setup WNS at SS (ps)                    -31.1         21.3
+   Setup TNS at SS (ps)                      -97            0
+   Failing setup endpoints                     8            0
+   Hold WNS at SS (ps)                      29.8         29.8
+   Hold WNS at FF (ps)                      -0.8         -0.8
+   Failing hold endpoints                      1            1
+   Slew violations                             5            0
+
+292 cells changed flavor (1 for slew, 291 on the 41 paths under the 20 ps
+setup margin). The hold miss stays: its path, from an RVT register straight
+to the SRAM pin, has no LVT cell to slow down. Two earlier attempts used
+the resizer's own Vt repair and crashed in the global router's callbacks,
+since the resizer takes the routed database's guides as global routes.
