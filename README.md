@@ -8,7 +8,7 @@ variables that several of them name, biases their channel values and decodes
 again, for up to eight trials. The block is hardened flat on ASAP7 for a
 943 ps core clock, with ten SRAM macros and 36 check-node lanes.
 
-![Run 6's detailed route: ten SRAM macros in two rows, bank 0's pair held off the top edge, routing over the cells with no router marker](runs/run6_route.png)
+![Run 8's detailed route: ten SRAM macros in two rows, bank 0's pair held off the top edge, routing over the cells with no router marker](runs/run8_route.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the implementation flow in `doc/flow.rst`, the review of
@@ -19,103 +19,86 @@ and the run records in `runs/` (table in `runs/README.rst`).
 
 ## Targets and results
 
-**The block is not signed off.** The figures below come from run 6 (record
-`runs/run6_resistance_aware.rst`): `make signoff` at commit `114743b` from
-synthesis to a detailed route with no violation, then, since the routed ECO
-cannot route in this OpenROAD build and is now off (`ROUTE_ECO = 0`,
-commit `be89642`), fill, the final report and the GDS on the detailed
-route's database in a flow variant of its own, and the sign-off command's
-whole run on it (`signoff run signoff/canary_ldpc.toml -D variant=noeco`,
-both modes, SS, TT and FF, extracted parasitics, DRC and LVS) with the
-project's own scripts beside it, at the configuration and scripts of commit
-`a910506`. The verdict was SIGNOFF FAIL: 22 checks passed; routing and lvs
-failed only on leftover pending rows (both are clean), record on figures
-that differ from `runs/signoff.csv` (the clean rebuild's row); drc, slack,
-clocks and electrical are open. Figures that rest on the SRAMs'
-typical-only timing views are estimates. The commits after run 6
-(`33a87be`, `dcbcdb9`, `a6302be`) change the global-route repair's
-margins, the power grid's via stacks and the scan stitching of the enable
-register's copies, and have not been through a whole run.
+**The block is not signed off.** The figures below come from run 8 (record
+`runs/run8_rtl_change.rst`): `make signoff` at commit `7ec7ba0`, from
+synthesis of the RTL changed at `9be5931` through a detailed route with no
+violation, fill and the GDS (the routed ECO off), then the sign-off
+command's whole run with `--record` (both modes, SS, TT and FF, extracted
+parasitics, DRC and LVS) and the project's own scripts beside it. The
+verdict was SIGNOFF FAIL: drc, slack, clocks and electrical are open, and
+rtl fails on registers it cannot match. After it, the Vt ECO of commit
+`2feaf11` (`ROUTE_ECO = vt`, now set in `flow/config.mk`) swapped 292 cells
+between RVT and LVT on the same route and, by its own extraction, took
+setup from -31.1 to +21.3 ps and slew from 5 pins to none; hold stayed at
+-0.8 ps. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
-| Target | Specification | Result (run 6) | State |
+| Target | Specification | Result (run 8) | State |
 | --- | --- | --- | --- |
-| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS -95.5 ps, extracted, 114 of 71,431 endpoints, TNS -1.60 ns (the clean rebuild: -314 ps on 1,875) | open |
-| Hold (SS, TT and FF) | no miss | -12.97 ps at FF (62 endpoints), -3.8 ps at TT (2), +9.4 ps at SS | open |
+| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS -31.1 ps, extracted, 8 of 71,623 endpoints, TNS -96.7 ps; +21.3 ps after the Vt ECO by its own extraction | open |
+| Hold (SS, TT and FF) | no miss | -0.8 ps at FF on 1 endpoint (a register straight into an SRAM address pin); TT and SS pass | open |
 | Iteration | 820 cycles at 36 lanes (420 at 72) | 772 cycles | met (the lock holds the 36-lane bound) |
 | Decode failure to first biased iteration | 256 cycles | 217 cycles | met |
 | Decode failure to final verdict | 56,000 cycles at 36 lanes (30,000 at 72) | 50,405 cycles | met (the lock holds the 36-lane bound) |
 | Lane count | 36 to 72, the count nearer 50,000 cells | 36 (120,444 cells against 127,342 at 72, trial synthesis) | set |
-| Standard cells | about 50,000 (150,000 allowed by the limits) | 112,877 after synthesis (105,011 without buffers and ties); 120,911 placed, fill, taps and macros aside | over the plan, restated in the specification |
-| Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | pass: 99.8% lines, 99.4% branches, 29 of 30 and 19 of 20 in control | met |
-| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass on the routed netlist | met |
-| Scan | 16 chains, none mixing clocks, every scan flop on a chain | 16 chains of 458 to 2,226 flops; shift simulation through all 16 passes; 32 copies of the `fifo_enable` register that the tree stage adds were on no chain (33,836 of 33,868); stitched at `a6302be`, where a tree-stage trial has all 33,868 on the chains and the shift simulation passes | open until a whole run |
+| Standard cells | about 50,000 (150,000 allowed by the limits) | 113,170 after synthesis; 131,995 placed, fill, taps and macros aside | over the plan, restated in the specification |
+| Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | pass (fifteen items, the new reset and long-recovery tests included) | met |
+| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | equivalence, structure, crossings and gate-level simulation pass; the RTL match fails on 597 registers it cannot pair, cause not found | open |
+| Scan | 16 chains, none mixing clocks, every scan flop on a chain | 16 chains of 490 to 2,265 flops, 33,982 of 33,982 scan flops on them; shift simulation through all 16 passes | met |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the routed netlists | met |
 | Outline | 4:1, 52% starting utilization | 514.08 x 128.52 um die, 51.7% at the start | fixed |
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
-| Vt mix | SLVT at most 25% | 0% SLVT, 5.6% LVT of 120,911 cells | met |
-| Clock tree | skew and insertion within the derived limits (300 ps, 80 ps) | clk insertion 512.9 ps, setup skew 126.0 ps, hold skew 103.6 ps at SS, extracted; the sign-off command's port skew passes (40.3 ps against 47.15 ps) and its clock slew fails (72.2 ps against 60 ps at TT, 103 pins) | open |
-| Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after ten iterations; the sign-off command's routing check finds no short and no open | met, at 0.20: three attempts at the platform's 0.25 missed (`runs/clock_route_detour.rst`) |
-| DRC | the kit's deck clean | 265 markers, all M6.W.2, at the power grid's M5-to-M8 via stacks (fixed in `pdn.tcl` at `dcbcdb9`, not yet run) | open |
-| LVS | clean | no short, no open | met |
-| Slew | Liberty's and the SDC's limits | 481 pins over 320 ps at SS (worst 396 ps), 93 at TT, 82 at FF | open |
-| Power | from the sustained workload | 140.1 mW at TT (the SRAMs' 60.6 mW an estimate from typical-only views) | measured |
-| IR drop | 3% with 3 mW per SRAM, M9 straps as the block's pins | 1.41% on VDD, 1.47% on VSS | met |
+| Vt mix | SLVT at most 25% | 0% SLVT, 6.4% LVT of 131,995 cells | met |
+| Clock tree | skew and insertion within the derived limits (300 ps, 80 ps) | clk insertion 521.3 ps, setup skew 129.0 ps, hold skew 84.2 ps at SS, extracted; the sign-off command's port skew passes and its clock slew fails (114.8 ps against 60 ps at TT, 99 pins) | open |
+| Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after nine iterations in 1 h 10 min | met, at 0.20 (`runs/clock_route_detour.rst`) |
+| DRC | the kit's deck clean | 2 markers of M4.S.1; the power grid's M6.W.2 markers are gone | open |
+| LVS | clean | passes | met |
+| Slew | Liberty's and the SDC's limits | 5 pins over 320 ps at SS (worst 323.4 ps); none after the Vt ECO by its own extraction | open |
+| IR drop | 3% with 3 mW per SRAM, M9 straps as the block's pins | passes | met |
 | Antenna | no violation | 0 in the flow's check after detailed route; the sign-off command has no antenna rules for ASAP7 | met in the flow's check |
-| Hand-off views | read back by the tools that use them | every read-back passes but the Liberty models' earliest clock-to-output, up to 47.5 ps later than the flat block's at SS | open |
+| Hand-off views | read back by the tools that use them | every read-back passes but the Liberty models' earliest clock-to-output, up to 112.4 ps later than the flat block's at SS | open |
 
 ## Status
 
 Closed: the specification, the interface document and the review table; the
 code tables and the bit-exact reference model; the full RTL at 36 lanes,
-frozen; the self-checking bench (eleven runs, every codeword compared with
-the model) with coverage and mutants in CI; the lane-count choice; the
-constraints for both modes; the flow through global placement in CI, with
-`signoff --early` and the floorplan and scan rules; the fixed outline; the
-project's own sign-off scripts; the hand-off views with their read-backs
-(`make views`, `make check-views`), the sustained-workload record
-(`runs/workload.rst`) and the integration notes (`doc/integration.rst`);
-proofs that the two surviving mutants change no port
-(`runs/mutant_proofs.rst`). On run 6's route: routing and LVS clean, port
-skew, IR drop, power, equivalence, gate-level simulation and every netlist
-check pass.
+with the one change after the freeze listed below; the self-checking bench
+(eleven runs, every codeword compared with the model) with coverage and
+mutants in CI; the lane-count choice; the constraints for both modes; the
+flow through global placement in CI, with `signoff --early` and the
+floorplan and scan rules; the fixed outline; the project's own sign-off
+scripts; the hand-off views with their read-backs (`make views`,
+`make check-views`), the sustained-workload record (`runs/workload.rst`)
+and the integration notes (`doc/integration.rst`); proofs that the two
+surviving mutants change no port (`runs/mutant_proofs.rst`). On run 8's
+route: routing, LVS, IR drop, port skew, equivalence, gate-level
+simulation, crossings, scan (chains and shift) and the floorplan rules pass.
 
 Open (each with its row in `signoff/pending`):
 
-- Setup (-95.5 ps) and hold (-13.0 ps): the detailed route's extracted
-  wires took up to 102 ps of setup and 18.9 ps of hold from the global
-  route's estimate. The routed ECO repaired both by its own estimate, but
-  its detailed route upsets the routed database in this OpenROAD build
-  (6.1 million violations after its first iteration, 4,219 broken nets, a
-  crash), so it is off. The global route's repair now works to margins
-  measured on run 6 (50 ps setup, 20 ps hold, 25% slew); a trial of the
-  timing margins at global route is in `runs/run6_resistance_aware.rst`.
-  Run 7 (`runs/run7_margins.rst`, commit `0277bbe`) took them to global
-  route: setup +23.57 ps after its repair by the global routes' estimate,
-  but the 20 ps hold margin put 8,968 endpoints under repair, about one
-  buffer a pass, and the run had not left that repair when the records
-  landed.
-- Slew (481 pins at SS) and clock slew (103 clock pins at TT).
-- DRC: the power grid's via stacks, fixed at `dcbcdb9`, not yet run.
-- Scan: the 32 `fifo_enable` copies are stitched into their original's
-  chain since `a6302be` (a tree-stage trial passes the chain and shift
-  checks); no whole run has used it yet.
-- The clock tree's insertion (513 ps) and skew (126 ps) against the
+- Setup (-31.1 ps on 8 endpoints) and slew (5 pins): the Vt ECO mends both
+  by its own extraction; its sign-off run is recorded in
+  `runs/run8_rtl_change.rst` when it ends.
+- Hold: -0.8 ps at FF on one SRAM address pin, whose path has no LVT cell
+  for the Vt ECO to slow down.
+- Clock slew: 99 clock pins at TT behind the clock gates' copies, ICGx5
+  cells that drive up to 32 registers each.
+- DRC: 2 markers of M4.S.1, not yet traced.
+- The RTL match (`rtl`): 597 registers that the check cannot pair, cause
+  not found; equivalence and gate-level simulation pass.
+- The clock tree's insertion (521 ps) and skew (129 ps) against the
   project's limits of 300 and 80 ps.
 - The Liberty models' earliest clock-to-output.
-- The flow's time and memory: synthesis to the routed database took about
-  4 h 30 min on this machine (detailed route 3 h 3 min), and the detailed
-  route's batches peak at 42 to 47 GB, which needs the swap file that
-  `make` does not set up. The detailed route now runs with jemalloc, which
-  returns each batch's memory; its effect on the main route is not
-  measured.
+- The flow's memory: the detailed route's batches peak at 47 GB, which
+  needs the swap file that `make` does not set up (with jemalloc, memory
+  falls back to about 5 GB between batches and run 8 used no swap).
 - Release 1.0 waits for SIGNOFF PASS.
 
 RTL freeze: the RTL was frozen at commit `08ccbc2`, and the outline is fixed
 from its synthesis (specification, RTL freeze and outline). An RTL change
 after the freeze needs a reason from a report, a review finding or a failing
 test, and is listed here. One has been made, at commit `9be5931`, and the
-layout is built again from its synthesis (run 8); run 6's layout, on which
-the figures above rest, has the frozen RTL:
+layout was built again from its synthesis (run 8):
 
 - `llr_ready` and `dec_valid` are held low while the port units are in
   reset. They are flops that the port units' reset clears one edge after it
@@ -129,7 +112,7 @@ the figures above rest, has the frozen RTL:
   `dec_ready` exceed; the bench's recovery and backpressure runs read
   14,328 and 3,709 before the change and 68,806 and 69,245 after it.
 
-Known weaknesses: the block holds about 120,000 placed cells against the
+Known weaknesses: the block holds about 132,000 placed cells against the
 plan's 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a
 wider decoder unless the channel scale is low (review finding D1); one
 mutant in the "all" draw survives (the macro wrappers' pending-read reset)
@@ -139,11 +122,12 @@ proves that neither changes a port from reset with `test_mode` low
 both because its own proof does not finish on the flat block, and scan mode
 is not covered by the proofs; the UC collector's placed slack moves by up
 to 389 ps between floorplans (`runs/control_placement.rst`); the two SRAM
-wrappers repeat each other; the enable register copies (`fifo_enable` 32
-times) share one next-state net; run 6's sign-off run was made on a flow
-variant of its own with the ECO's output replaced by the detailed route's,
-not by one `make signoff`, and it did not rewrite `runs/signoff.csv`; the
-history of earlier runs (the clean rebuild, the H-tree run, run 4 and the
+wrappers repeat each other; the enable register copies (34 of them since run 8) share one next-state
+net; the Vt ECO's results come from a flow variant of its own on run 8's
+route, not from one `make signoff`; the scripts of the routed ECO that adds
+cells (`flow/scripts/route_eco.tcl`, `ROUTE_ECO = 1`) stay in the tree,
+unused, and ran last at commit `be89642` on run 6's route; the history of
+earlier runs (the clean rebuild, the H-tree run, run 4 and the
 clock-trunk trials) is in their records under `runs/`.
 
 ## Building and testing
