@@ -397,3 +397,21 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0 at 0.20
      - 
      - 
+   * - Run 8, the changed RTL, batch hold delay at global route (``run8_rtl_change.rst``)
+     - 7ec7ba0
+     - from synthesis to a detailed route with no violation, fill, GDS and the whole sign-off run: SIGNOFF FAIL (drc, slack, clocks, electrical open; rtl fails on 597 unpaired registers)
+     - +17.97 (global route), -31.1 (extracted)
+     - -97
+     - +6.17 (global route), -0.8 (extracted, FF)
+     - 0 at 0.20
+     - 2 DRC markers (M4.S.1); routing and LVS clean
+     - 22,571
+   * - Run 8's Vt ECO (``run8_rtl_change.rst``, Vt ECO)
+     - 2feaf11
+     - 292 cells swapped between RVT and LVT on run 8's route, no wire moved; fill, final report and GDS in the flow variant vteco
+     - +21.3 (the ECO's extraction)
+     - 0
+     - -0.8 (FF)
+     - 0 at 0.20
+     - 
+     - 

@@ -1,5 +1,5 @@
 Run 8: the RTL change, batch hold delay at global route
-======================================================
+=======================================================
 
 What was run
 ------------
