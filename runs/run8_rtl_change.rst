@@ -169,6 +169,15 @@ checks' own lines:
        flat block's at SS (``llr_ready``), 80.5 ps at TT, 59.7 ps at FF
      - up to 47.5 ps
 
+The verdict was SIGNOFF FAIL with 22 checks passed: drc, slack, clocks and
+electrical open; rtl, routing and record failed. The routing check found one
+M4 spacing and end-of-line miss between VDD and
+``u_core.u_posterior1.u_high.macro_read_data[45]`` at (337.504, 72.075) um,
+the spot of the two M4.S.1 markers; the detailed route had reported none.
+record failed only on run 6's leftover pending row, and wrote run 8's
+figures to ``runs/signoff.csv`` (cell area 22,347 um2, power 142.2 mW, wire
+length 1.2734 m).
+
 Two findings are new. The rtl check's unmatched registers are not yet
 explained: the equivalence check against the synthesized netlist and the
 gate-level simulation pass, and the check's note lists 8,487 registers of the

@@ -25,8 +25,10 @@ synthesis of the RTL changed at `9be5931` through a detailed route with no
 violation, fill and the GDS (the routed ECO off), then the sign-off
 command's whole run with `--record` (both modes, SS, TT and FF, extracted
 parasitics, DRC and LVS) and the project's own scripts beside it. The
-verdict was SIGNOFF FAIL: drc, slack, clocks and electrical are open, and
-rtl fails on registers it cannot match. After it, the Vt ECO of commit
+verdict was SIGNOFF FAIL, 22 checks passed: drc, slack, clocks and
+electrical are open; rtl fails on registers it cannot match, routing on one
+M4 spacing miss between VDD and a signal beside an SRAM, and record only on
+a leftover pending row (its figures are in `runs/signoff.csv`). After it, the Vt ECO of commit
 `2feaf11` (`ROUTE_ECO = vt`, now set in `flow/config.mk`) swapped 292 cells
 between RVT and LVT on the same route and, by its own extraction, took
 setup from -31.1 to +21.3 ps and slew from 5 pins to none; hold stayed at
@@ -50,7 +52,7 @@ estimates.
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
 | Vt mix | SLVT at most 25% | 0% SLVT, 6.4% LVT of 131,995 cells | met |
 | Clock tree | skew and insertion within the derived limits (300 ps, 80 ps) | clk insertion 521.3 ps, setup skew 129.0 ps, hold skew 84.2 ps at SS, extracted; the sign-off command's port skew passes and its clock slew fails (114.8 ps against 60 ps at TT, 99 pins) | open |
-| Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after nine iterations in 1 h 10 min | met, at 0.20 (`runs/clock_route_detour.rst`) |
+| Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after nine iterations in 1 h 10 min; the sign-off command's routing check finds one M4 spacing miss between VDD and a signal beside posterior bank 1's high SRAM | open |
 | DRC | the kit's deck clean | 2 markers of M4.S.1; the power grid's M6.W.2 markers are gone | open |
 | LVS | clean | passes | met |
 | Slew | Liberty's and the SDC's limits | 5 pins over 320 ps at SS (worst 323.4 ps); none after the Vt ECO by its own extraction | open |
@@ -71,7 +73,7 @@ scripts; the hand-off views with their read-backs (`make views`,
 `make check-views`), the sustained-workload record (`runs/workload.rst`)
 and the integration notes (`doc/integration.rst`); proofs that the two
 surviving mutants change no port (`runs/mutant_proofs.rst`). On run 8's
-route: routing, LVS, IR drop, port skew, equivalence, gate-level
+route: LVS, IR drop, port skew, equivalence, gate-level
 simulation, crossings, scan (chains and shift) and the floorplan rules pass.
 
 Open (each with its row in `signoff/pending`):
@@ -83,7 +85,9 @@ Open (each with its row in `signoff/pending`):
   for the Vt ECO to slow down.
 - Clock slew: 99 clock pins at TT behind the clock gates' copies, ICGx5
   cells that drive up to 32 registers each.
-- DRC: 2 markers of M4.S.1, not yet traced.
+- Routing and DRC: one M4 spacing miss between VDD and a signal wire beside
+  posterior bank 1's high SRAM (the routing check), at the spot of the 2
+  M4.S.1 markers (the DRC deck), not yet traced.
 - The RTL match (`rtl`): 597 registers that the check cannot pair, cause
   not found; equivalence and gate-level simulation pass.
 - The clock tree's insertion (521 ps) and skew (129 ps) against the
