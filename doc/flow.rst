@@ -222,12 +222,19 @@ Setup is repaired to a margin of 50 ps (``GRT_SETUP_SLACK_MARGIN``) and hold
 to 20 ps (``GRT_HOLD_SLACK_MARGIN``), since on run 6 the detailed route's
 extracted wires took up to 102 ps of setup and 18.9 ps of hold from the
 global routes' estimate, and 106 of the 114 endpoints that then missed setup
-had had less than 50 ps (``runs/run6_resistance_aware.rst``). A trial of
-the two timing margins at global route on run 6's tree reached +27.2 ps of
-setup by the global routes' estimate after 17.5 minutes of setup repair,
-but its hold repair worked on 9,247 endpoints under 20 ps and had added
-3,260 buffers after 3,000 passes, when it was stopped; no whole run has
-used the margins yet. Detailed route runs to the router's own iteration
+had had less than 50 ps (``runs/run6_resistance_aware.rst``). Ahead of the
+hold repair, ``hold_delay.tcl`` gives every register D or SI input under the
+20 ps margin whose setup slack is over 150 ps one BUFx2 for every 13 ps it
+is short, three at most (``GRT_HOLD_DELAY_MARGIN``,
+``GRT_HOLD_DELAY_SETUP_FLOOR``, ``HOLD_DELAY_STEP``). Most such inputs are
+scan hops, which have about 15 ps of hold at FF with no skew, and the flow's
+repair mends one endpoint a pass: at this margin it had not ended after
+hours on run 7. The script inserts the buffers as database edits in one
+pass and routes them with a single ``insert_buffer``, since that command
+reroutes its nets on every call (0.6 s each). On run 8 it took 8,872 inputs
+in 6 minutes with 9,320 buffers, and the flow's repair then took the 551
+endpoints left (SRAM inputs, scan inputs without setup room) to the margin
+with 596 buffers in 7 minutes (``runs/run8_rtl_change.rst``). Detailed route runs to the router's own iteration
 limit, and
 the antenna rounds after it are on. In the H-tree run it ended with no
 violation after ten iterations. Earlier passes stopped it after five
@@ -351,6 +358,20 @@ off, the detailed route's database goes to fill unchanged; set
 ``ROUTE_ECO = 1`` there, not on the command line, so that the flow stamp
 sees the change. The closure instead repairs at global route with margins
 measured on run 6 (Global route).
+
+``ROUTE_ECO = vt``, the setting now, runs ``route_eco_vt.tcl`` in place of
+the repairs above. It extracts the routed wires and swaps cells between the
+RVT and LVT flavors alone: the drivers of slew misses and every RVT cell on
+a path under a 20 ps setup margin go to LVT, and an LVT cell on a hold miss
+goes back to RVT where 40 ps of setup slack remain (``VT_ECO_SETUP_MARGIN``,
+``VT_ECO_HOLD_MARGIN``, ``VT_ECO_SETUP_ROOM``). The flavors of a cell differ
+only in their implant layers, so no pin or wire moves, the database needs no
+routing and the extraction still holds. The script leaves clock cells alone
+and stops if anything but a flavor changed. It does not use the resizer's
+repair, which takes the routed database's guides as global routes and
+crashed in the router's callbacks. On run 8's route it swapped 292 cells
+and took setup from -31.1 to +21.3 ps and slew from 5 pins to none by its
+own extraction (``runs/run8_rtl_change.rst``).
 
 Run time and memory
 -------------------
