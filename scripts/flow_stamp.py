@@ -39,7 +39,7 @@ STAGES = [
      ["5_1_*"]),
     ("5_2", [], ["5_2_route.log", "5_2_route.json", "5_2_route_before_eco.odb", "5_route_drc.rpt",
                  "drt_antennas.log"]),
-    ("5_eco", ["flow/scripts/route_eco*.tcl"], ["5_2_route.odb", "5_2_route_eco*"]),
+    ("5_eco", ["flow/scripts/route_eco*.tcl"], ["5_2_route.odb", "5_2_route_eco*", "5_2_route_vt_swaps.txt"]),
     ("5_3", [], ["5_3_*", "5_route.*"]),
     ("6", ["flow/scripts/final*.tcl", "flow/scripts/mesh_resistance.tcl"], ["6_*"]),
 ]

@@ -202,6 +202,14 @@ set report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt w]
 puts -nonewline $report $table
 close $report
 
-# Write the database where the fill step reads it
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+# Write the swaps, and apply them to the database as read in a session of
+# its own, where the fill step reads it
+set file [open $::env(RESULTS_DIR)/5_2_route_vt_swaps.txt w]
+dict for {name cell} $cells_after {
+  if {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    puts $file [list $name [lindex $cell 0]]
+  }
+}
+close $file
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco_vt_apply.tcl >@ stdout 2>@ stderr
 step_done "Vt swaps and write"
