@@ -212,7 +212,16 @@ sign-off run read before the swaps:
    Slew violations                             5            0
 
 292 cells changed flavor (1 for slew, 291 on the 41 paths under the 20 ps
-setup margin). The hold miss stays: its path, from an RVT register straight
+setup margin). A first sign-off run of this result (commit ``2feaf11``)
+passed setup and slew, but LVS found 374 wires, vias and pins of the
+database missing from the GDS: the database written was the extracted one,
+whose nets' wires the extraction had reordered without the router's patches
+(451 RECT and VIRTUAL entries in its final DEF against 282,432 in run 8's),
+and KLayout joined or dropped 378 short segments when it read it. Since
+commit ``528e021`` the swaps are written to a list and applied to the
+detailed route's database as read, in a session of their own; the final
+DEF then holds the 282,432 entries again and the GDS merge warns of none.
+That run was stopped, and its sign-off run started again at 01:38. The hold miss stays: its path, from an RVT register straight
 to the SRAM pin, has no LVT cell to slow down. Two earlier attempts used
 the resizer's own Vt repair and crashed in the global router's callbacks,
 since the resizer takes the routed database's guides as global routes.
