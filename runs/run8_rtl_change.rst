@@ -221,7 +221,15 @@ and KLayout joined or dropped 378 short segments when it read it. Since
 commit ``528e021`` the swaps are written to a list and applied to the
 detailed route's database as read, in a session of their own; the final
 DEF then holds the 282,432 entries again and the GDS merge warns of none.
-That run was stopped, and its sign-off run started again at 01:38. The hold miss stays: its path, from an RVT register straight
+That run was stopped, and the sign-off run was made again on the new
+result (``signoff run signoff/canary_ldpc.toml -D variant=vteco``, 48 min):
+SIGNOFF FAIL with 22 checks passed. Setup passes at +21.3 ps, as the ECO
+estimated; slew passes (electrical failed only on its leftover pending row,
+now removed); LVS passes. Open as before: hold -0.8 ps at FF on the one SRAM
+address pin, clock slew (99 pins), the M4 spacing miss (drc, routing) and
+the rtl check's unpaired registers. record failed because
+``runs/signoff.csv`` holds run 8's row without the ECO (setup -31.1 ps);
+this variant run was not recorded. The hold miss stays: its path, from an RVT register straight
 to the SRAM pin, has no LVT cell to slow down. Two earlier attempts used
 the resizer's own Vt repair and crashed in the global router's callbacks,
 since the resizer takes the routed database's guides as global routes.

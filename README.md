@@ -26,18 +26,19 @@ violation, fill and the GDS (the routed ECO off), then the sign-off
 command's whole run with `--record` (both modes, SS, TT and FF, extracted
 parasitics, DRC and LVS) and the project's own scripts beside it. The
 verdict was SIGNOFF FAIL, 22 checks passed: drc, slack, clocks and
-electrical are open; rtl fails on registers it cannot match, routing on one
-M4 spacing miss between VDD and a signal beside an SRAM, and record only on
-a leftover pending row (its figures are in `runs/signoff.csv`). After it, the Vt ECO of commit
-`2feaf11` (`ROUTE_ECO = vt`, now set in `flow/config.mk`) swapped 292 cells
-between RVT and LVT on the same route and, by its own extraction, took
-setup from -31.1 to +21.3 ps and slew from 5 pins to none; hold stayed at
--0.8 ps. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+electrical were open; rtl failed on registers it cannot match, routing on
+one M4 spacing miss between VDD and a signal beside an SRAM, and record only
+on a leftover pending row (its figures are in `runs/signoff.csv`). The Vt
+ECO (`ROUTE_ECO = vt`, commits `2feaf11` and `528e021`, now set in
+`flow/config.mk`) then swapped 292 cells between RVT and LVT on the same
+route, and its sign-off run (flow variant `vteco`, `-D variant=vteco`, not
+recorded) passed setup at +21.3 ps, slew and LVS, with SIGNOFF FAIL and 22
+checks passed on the rest. Figures that rest on the SRAMs' typical-only
+timing views are estimates.
 
 | Target | Specification | Result (run 8) | State |
 | --- | --- | --- | --- |
-| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS -31.1 ps, extracted, 8 of 71,623 endpoints, TNS -96.7 ps; +21.3 ps after the Vt ECO by its own extraction | open |
+| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS +21.3 ps at sign-off after the Vt ECO (before it -31.1 ps on 8 of 71,623 endpoints) | met |
 | Hold (SS, TT and FF) | no miss | -0.8 ps at FF on 1 endpoint (a register straight into an SRAM address pin); TT and SS pass | open |
 | Iteration | 820 cycles at 36 lanes (420 at 72) | 772 cycles | met (the lock holds the 36-lane bound) |
 | Decode failure to first biased iteration | 256 cycles | 217 cycles | met |
@@ -54,8 +55,8 @@ estimates.
 | Clock tree | skew and insertion within the derived limits (300 ps, 80 ps) | clk insertion 521.3 ps, setup skew 129.0 ps, hold skew 84.2 ps at SS, extracted; the sign-off command's port skew passes and its clock slew fails (114.8 ps against 60 ps at TT, 99 pins) | open |
 | Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after nine iterations in 1 h 10 min; the sign-off command's routing check finds one M4 spacing miss between VDD and a signal beside posterior bank 1's high SRAM | open |
 | DRC | the kit's deck clean | 2 markers of M4.S.1; the power grid's M6.W.2 markers are gone | open |
-| LVS | clean | passes | met |
-| Slew | Liberty's and the SDC's limits | 5 pins over 320 ps at SS (worst 323.4 ps); none after the Vt ECO by its own extraction | open |
+| LVS | clean | passes, before and after the Vt ECO | met |
+| Slew | Liberty's and the SDC's limits | no pin over at sign-off after the Vt ECO (before it 5 pins over 320 ps at SS, worst 323.4 ps) | met |
 | IR drop | 3% with 3 mW per SRAM, M9 straps as the block's pins | passes | met |
 | Antenna | no violation | 0 in the flow's check after detailed route; the sign-off command has no antenna rules for ASAP7 | met in the flow's check |
 | Hand-off views | read back by the tools that use them | every read-back passes but the Liberty models' earliest clock-to-output, up to 112.4 ps later than the flat block's at SS | open |
@@ -78,9 +79,6 @@ simulation, crossings, scan (chains and shift) and the floorplan rules pass.
 
 Open (each with its row in `signoff/pending`):
 
-- Setup (-31.1 ps on 8 endpoints) and slew (5 pins): the Vt ECO mends both
-  by its own extraction; its sign-off run is recorded in
-  `runs/run8_rtl_change.rst` when it ends.
 - Hold: -0.8 ps at FF on one SRAM address pin, whose path has no LVT cell
   for the Vt ECO to slow down.
 - Clock slew: 99 clock pins at TT behind the clock gates' copies, ICGx5
