@@ -74,8 +74,9 @@ scripts; the hand-off views with their read-backs (`make views`,
 `make check-views`), the sustained-workload record (`runs/workload.rst`)
 and the integration notes (`doc/integration.rst`); proofs that the two
 surviving mutants change no port (`runs/mutant_proofs.rst`). On run 8's
-route: LVS, IR drop, port skew, equivalence, gate-level
-simulation, crossings, scan (chains and shift) and the floorplan rules pass.
+route: LVS, IR drop, port skew, equivalence, gate-level simulation,
+crossings, scan (chains and shift) and the floorplan rules pass, and setup
+and slew pass after the Vt ECO.
 
 Open (each with its row in `signoff/pending`):
 
