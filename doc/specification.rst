@@ -348,8 +348,9 @@ Latency
    * - ``iteration_cycles``
      - the largest interval from the first read of an iteration to the first
        read of the next iteration of the same decode. A decode that stops
-       after its first iteration also sets it, because the next iteration's
-       first read comes before the zero test.
+       after its first iteration also sets it when its limit (``MAX_ITER``,
+       or ``TRIAL_ITER`` for a trial) is above one, because the next
+       iteration's first read then comes before the zero test.
      - 420
      - 820
    * - ``recovery_start_cycles``
