@@ -16,12 +16,19 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # keep, so mark the flop that drives it too.
 setattr -set keep 1 a:keep %ci1:+\[Q\] a:keep %d
 
+# Map memories to flops entry by entry
+# Map them here without wide words or registered read ports, so that each
+# flop keeps its RTL name. Widened, a lane FIFO's 58 entries came out as two
+# words named fifo[0] and fifo[1], and a register merged into a table's read
+# port came out behind the table.
+memory -nowiden -nordff
+
 # Keep the units apart when counting cells per unit
 set flatten [expr {[env_var_equals SYNTH_KEEP_UNITS 1] ? "" : "-flatten"}]
 
 # Elaborate and optimize
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -top $::env(DESIGN_NAME) {*}$flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) {*}$flatten -run :fine -nordff {*}$synth_args
 synth -top $::env(DESIGN_NAME) {*}$flatten -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
