@@ -107,8 +107,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # clock_prepare.tcl splits every clock gate into copies of at most
 # CLOCK_LEAF_FANOUT registers within CLOCK_LEAF_SPAN um, copies an enable
 # register beside its gates where it drives more than CLOCK_ENABLE_FANOUT of
-# them, and holds the SRAM clock pins off the tree until post_cts.tcl hangs
-# them on the nearest register leaf. With CLOCK_TREE_BUILD = 1, clock_tree.tcl
+# them, and holds the SRAM clock pins off the tree until post_cts.tcl gives
+# each a leaf buffer of its own beside the nearest register leaf. With
+# CLOCK_TREE_BUILD = 1, clock_tree.tcl
 # then builds the core clock's tree by position: leaf buffers for the
 # ungated registers, the core cut into CLOCK_TREE_COLUMNS columns of two
 # tiles, a driver at each tile's centre over at most CLOCK_TILE_FANOUT
@@ -120,6 +121,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # 512 and 105 ps (runs/clock_tree.rst).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
+# Gates over this load (fF, slow corner, estimated) get the larger cell once
+# placed (clock_leaf_sizes.tcl)
+export CLOCK_GATE_LARGE_CELL ?= ICGx8DC_ASAP7_75t_L
+export CLOCK_GATE_LARGE_LOAD ?= 26
 export CLOCK_LEAF_FANOUT ?= 32
 export CLOCK_LEAF_SPAN ?= 30
 export CLOCK_ENABLE_FANOUT ?= 48

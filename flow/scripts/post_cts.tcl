@@ -16,9 +16,12 @@ proc ungated_clock {net} {
   return 0
 }
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree
-# Only leaves that clock flops directly and no clock gate lies behind are
-# taken, so the macro is clocked with the ungated registers beside it.
+# Clock each SRAM from a leaf buffer of its own
+# The buffer hangs on the net that feeds the nearest leaf of the register
+# tree, so the macro is clocked at the depth of the ungated registers beside
+# it. Only leaves that clock flops directly and no clock gate lies behind are
+# taken. Hung on the leaf itself, the macros' clock wires (up to 48 um) slowed
+# the leaf's register clocks to 115 ps of slew at TT.
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -35,6 +38,7 @@ foreach net [$block getNets] {
     }
   }
 }
+set sram_leaves 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -57,9 +61,18 @@ foreach inst [$block getInsts] {
   if {$nearest eq {}} {
     error "no register tree leaf for the clock of [$inst getName]"
   }
-  set leaf_net [[$nearest findITerm Y] getNet]
-  $clock_pin connect $leaf_net
-  puts [format "SRAM clock: %s on %s, %.1f um away" [$inst getName] [$leaf_net getName] \
+  set feed_net [[$nearest findITerm A] getNet]
+  set name clk_leaf_sram_[incr sram_leaves]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  $buffer setSourceType TIMING
+  [$buffer findITerm A] connect $feed_net
+  set sram_net [odb::dbNet_create $block clknet_$name]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: %s on %s from %s, %.1f um away" [$inst getName] $name [$feed_net getName] \
     [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
