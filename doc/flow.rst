@@ -485,18 +485,38 @@ tie cells whose output drives nothing.
 Each timing model is written in an OpenROAD session of its own, with that
 corner's cells and no other. With several corners loaded, the fast model
 would get the slow clock-to-output. The session reads the parasitics and the
-function-mode constraints without their ``set_driving_cell``, since the model
-would count the clock port's driving buffer into every arc. The writer drops
-the port delays, loads and derates, so the arcs are the block's own. Each
-model holds setup and hold arcs from the inputs to their clocks,
-clock-to-output arcs, and the clock tree's earliest and latest insertion
-delay. ``test_mode`` and ``scan_en`` are held at 0 as in the function mode,
-so they have no arcs. ``views_liberty.tcl`` then sets the model's area to the
-die's, gives VDD and VSS as ``pg_pin`` groups with the corner's voltage, and
-marks the library as an estimate in its comment, because the SRAMs have a
-typical view only, which is read at every corner. The SRAM clock pins load
-the register tree, so the insertion delay in every arc rests on that view.
-Whether a port path passes through an SRAM was not checked.
+function-mode constraints without their ``set_driving_cell`` and
+``set_load``, since the model would count the clock port's driving buffer and
+the output loads into every arc. The writer drops the port delays and
+derates, so the arcs are the block's own. It sets the loads aside too, but
+reading the constraints already times the block (``at_mean_arrival``), and
+OpenSTA keeps the loads in the parasitics that it reduced then. Each model
+holds setup and hold arcs from the inputs to their clocks, two
+clock-to-output arcs for each output, and the clock tree's earliest and
+latest insertion delay. ``test_mode`` and ``scan_en`` are held at 0 as in
+the function mode, so they have no arcs. ``views_liberty.tcl`` then sets the
+model's area to the die's, gives VDD and VSS as ``pg_pin`` groups with the
+corner's voltage, and marks the library as an estimate in its comment,
+because the SRAMs have a typical view only, which is read at every corner.
+The SRAM clock pins load the register tree, so the insertion delay in every
+arc rests on that view. Whether a port path passes through an SRAM was not
+checked.
+
+The writer gives each output one clock-to-output arc, built from its latest
+path, which a parent would use for hold as well. ``views_liberty.tcl``
+therefore adds a second arc for the earliest path. It times the earliest and
+latest arrival of every output in the same session, with the derates
+removed, and writes the second arc as a copy of the first whose delays are
+moved earlier by their difference at the output's own load, rounded down.
+OpenSTA takes the later arc for setup and the earlier one for hold. The
+second arc gives the block's earliest arrival exactly when the parent adds
+no load. With a load it follows the load slope of the latest path, whose
+last cell sees a different input slew from the earliest path's. The second
+arc carries ``sdf_cond : "1'b1"``, because OpenSTA maps a timing group onto
+an earlier one with the same pins, type and conditions, and would give it
+the latest delays. The script stops with an error when an output is reached
+from an input port or from more than one clock, or when its written latest
+arc and the latest arrival of the session differ by more than 0.5 ps.
 
 The constraints are written with ``write_sdc`` after the mode's file from
 ``flow/constraints`` is read on the routed block with the SS cells and the
@@ -554,19 +574,9 @@ and earliest clock-to-output of every output are compared.
 A model may be up to 20 ps pessimistic and at most 1 ps optimistic. An
 optimistic arc would hide a miss at the parent, so it is allowed only the
 rounding of the written figures. A pessimistic arc only costs the parent
-margin. The latest clock-to-output of the models is 6 to 16 ps later than
-the flat timing's. The writer builds each output's table from the last
-driver's delay table rather than from the routed wire, and the difference
-was not traced further. The 20 ps allowed is 2% of the core period and less
-than the 30 ps setup uncertainty of the core clock.
-
-Note that a model keeps only the latest clock-to-output of each transition,
-and uses it for hold as well. Its earliest clock-to-output is therefore
-later than the flat block's, by up to about 50 ps at SS and 30 ps at FF on
-the clean rebuild (record ``runs/views_clean_rebuild.rst``), and the arc
-check fails on it at every corner. This miss stands in ``signoff/pending``.
-Until it is closed you must time hold at the block's outputs from the
-netlist and the SPEF, or take the earliest figures of that record.
+margin. The 20 ps allowed is 2% of the core period and less than the 30 ps
+setup uncertainty of the core clock. On run 8's database every arc of the
+three models is within 0.01 ps of the flat timing.
 
 ``tests/test_views_check.py`` runs every read-back on a small block in
 ``tests/cases/views`` and on damaged copies of its views: an open obstruction
