@@ -16,7 +16,8 @@ count, and runs a stage again only when the contents of its inputs change.
      - What the project adds
    * - Synthesis
      - ``flow/synth/synth.tcl``
-     - clock gate wrappers mapped to ``ICGx1``, register copies kept
+     - clock gate wrappers mapped to ``ICGx1``, register copies kept,
+       memories mapped entry by entry
    * - Floorplan
      - ``outline.tcl``, ``scan_swap.tcl``, ``macro_placement.tcl``,
        ``pdn.tcl``, ``pin_placement.tcl``
@@ -27,8 +28,8 @@ count, and runs a stage again only when the contents of its inputs change.
        caps taken off before legalization
    * - Clock tree
      - ``clock_prepare.tcl``, ``post_cts.tcl``
-     - split clock gates, SRAM clocks on the register tree, setup and hold
-       repair
+     - split clock gates, SRAM clocks on leaf buffers of their own, setup
+       and hold repair
    * - Routing
      - ``route_repair.tcl``
      - repair at global route
@@ -38,6 +39,19 @@ count, and runs a stage again only when the contents of its inputs change.
    * - Finishing
      - ``mesh_resistance.tcl``
      - resistance of M8 and M9 for the final drop analysis
+
+Synthesis
+---------
+
+``flow/synth/synth.tcl`` maps the design flat. The clock gate wrappers become
+``ICGx1`` cells, and the register copies that split a broadcast keep their
+flops. Memories are mapped to flops entry by entry, before the generic
+synthesis, without wide words or registered read ports (``memory -nowiden
+-nordff``), and each flop is named after its register. The sign-off
+command's ``rtl`` check pairs registers by name. Widened, each lane FIFO's 58
+entries came out as two 256-bit words named ``fifo[0]`` and ``fifo[1]``, and a
+register merged into a table's read port came out behind the table, so the
+check could not pair them.
 
 Floorplan
 ---------
@@ -167,7 +181,10 @@ register that drives the enables of more than 48 gates
 (``CLOCK_ENABLE_FANOUT``), directly or through one inverter, is copied
 beside each cluster of those gates with all its inputs on the original's
 nets, so that each copy follows the original in every mode. The enables are
-then buffered again and the gates are sized to ``ICGx5`` (LVT).
+then buffered again and the gates are sized to ``ICGx5`` (LVT). Once the
+flops are legal, a gate whose load exceeds 26 fF at SS by the placement
+estimate becomes ``ICGx8DC`` (``CLOCK_GATE_LARGE_LOAD``). Its clock pin takes
+5.7 fF against 2.1 fF, so only the heaviest gates get it.
 
 The core clock's tree is built by position (``clock_tree.tcl``). The
 ungated flops get leaf buffers (``BUFx4f``) in clusters of the same size as
@@ -183,9 +200,14 @@ midpoint. Branches longer than 150 um get repeaters (``CLOCK_FEED_STEP``), and
 the 257 um feed from the port to the root gets a driver beside the port and
 one repeater. Every buffer and clock gate of the core clock's tree is LVT. The tree builder builds
 only the APB clock. Clock wires are estimated as M5. After the tree, each
-SRAM clock pin joins the nearest leaf that clocks ungated flops, and the
-function-mode constraints are read again so that the port budgets count
-from the mean clock arrival.
+SRAM clock pin gets a leaf buffer of its own (``clk_leaf_sram_*``), fed from
+the net that feeds the nearest leaf that clocks ungated flops, so that the
+macro is clocked at that leaf's depth and the leaf's flops do not see the
+macro's clock wire. Each leaf buffer then takes the smallest cell that
+drives its load, ``BUFx4f`` up to 20 fF and ``BUFx6f`` up to 30 fF, a fifth
+short of their reach because the extracted leaf nets come out that much
+heavier than the estimate. The function-mode constraints are then read again
+so that the port budgets count from the mean clock arrival.
 
 Setup is then repaired on the worst twentieth of the failing endpoints, and
 hold at both corners with a 5 ps margin, with the HB delay cells allowed and
