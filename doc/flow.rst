@@ -597,8 +597,8 @@ A model may be up to 20 ps pessimistic and at most 1 ps optimistic. An
 optimistic arc would hide a miss at the parent, so it is allowed only the
 rounding of the written figures. A pessimistic arc only costs the parent
 margin. The 20 ps allowed is 2% of the core period and less than the 30 ps
-setup uncertainty of the core clock. On run 8's database every arc of the
-three models is within 0.01 ps of the flat timing.
+setup uncertainty of the core clock. On run 9's database every arc of the
+three models is within 0.01 ps of the flat timing (``runs/run9_issue26.rst``).
 
 ``tests/test_views_check.py`` runs every read-back on a small block in
 ``tests/cases/views`` and on damaged copies of its views: an open obstruction

@@ -415,3 +415,21 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0 at 0.20
      - 
      - 
+   * - Clock tree trials on run 8's placement (``run9_issue26.rst``, Clock insertion, skew and placed cells)
+     - 3378dc3
+     - tree stage only (placement parasitics): BUFx24 trunk, driver balancing, the changes kept
+     - 
+     - 
+     - 3,041 to 3,266 hold buffers (run 8: 3,064)
+     - 
+     - 
+     - 
+   * - Run 9, names kept through synthesis, SRAM clock leaves, earliest clock-to-output arcs (``run9_issue26.rst``)
+     - 3378dc3
+     - from synthesis to a detailed route with no violation, the Vt ECO, fill, GDS and the whole sign-off run: SIGNOFF FAIL, 24 passed (slack and clocks open; routing and drc only on stale pending rows)
+     - +23.53 (global route), +21.9 (extracted, after the Vt ECO)
+     - 0
+     - +4.79 (global route), -4.7 (extracted, FF, 3 endpoints)
+     - 0 at 0.20
+     - 0; routing and LVS clean
+     - 22,468

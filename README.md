@@ -8,7 +8,7 @@ variables that several of them name, biases their channel values and decodes
 again, for up to eight trials. The block is hardened flat on ASAP7 for a
 943 ps core clock, with ten SRAM macros and 36 check-node lanes.
 
-![Run 8's detailed route: ten SRAM macros in two rows, bank 0's pair held off the top edge, routing over the cells with no router marker](runs/run8_route.png)
+![Run 9's detailed route: ten SRAM macros in two rows, bank 0's pair held off the top edge, routing over the cells with no router marker](runs/run9_route.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the implementation flow in `doc/flow.rst`, the review of
@@ -19,47 +19,41 @@ and the run records in `runs/` (table in `runs/README.rst`).
 
 ## Targets and results
 
-**The block is not signed off.** The figures below come from run 8 (record
-`runs/run8_rtl_change.rst`): `make signoff` at commit `7ec7ba0`, from
-synthesis of the RTL changed at `9be5931` through a detailed route with no
-violation, fill and the GDS (the routed ECO off), then the sign-off
+**The block is not signed off.** The figures below come from run 9 (record
+`runs/run9_issue26.rst`): `make signoff` at commit `3378dc3`, from synthesis
+through a detailed route with no violation, the Vt ECO (358 cells swapped
+between RVT and LVT, no wire moved), fill and the GDS, then the sign-off
 command's whole run with `--record` (both modes, SS, TT and FF, extracted
 parasitics, DRC and LVS) and the project's own scripts beside it. The
-verdict was SIGNOFF FAIL, 22 checks passed: drc, slack, clocks and
-electrical were open; rtl failed on registers it cannot match, routing on
-one M4 spacing miss between VDD and a signal beside an SRAM, and record only
-on a leftover pending row (its figures are in `runs/signoff.csv`). The Vt
-ECO (`ROUTE_ECO = vt`, commits `2feaf11` and `528e021`, now set in
-`flow/config.mk`) then swapped 292 cells between RVT and LVT on the same
-route, and its sign-off run (flow variant `vteco`, `-D variant=vteco`, not
-recorded) passed setup at +21.3 ps, slew and LVS, with SIGNOFF FAIL and 22
-checks passed on the rest. Figures that rest on the SRAMs' typical-only
-timing views are estimates.
+verdict was SIGNOFF FAIL, 24 checks passed: slack (hold) and clocks (clock
+slew) are open, and routing and drc failed only because their pending rows
+named misses that run 9 no longer has. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
 
-| Target | Specification | Result (run 8) | State |
+| Target | Specification | Result (run 9) | State |
 | --- | --- | --- | --- |
-| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS +21.3 ps at sign-off after the Vt ECO (before it -31.1 ps on 8 of 71,623 endpoints) | met |
-| Hold (SS, TT and FF) | no miss | -0.8 ps at FF on 1 endpoint (a register straight into an SRAM address pin); TT and SS pass | open |
+| Core clock (SS, 0.63 V, 100 C) | 943 ps | setup WNS +21.9 ps at sign-off, after the Vt ECO in the flow (before it -24.6 ps on 19 endpoints) | met |
+| Hold (SS, TT and FF) | no miss | -4.7 ps at FF on 3 of 71,314 endpoints, scan hops between copies of one clock gate; TT and SS pass | open |
 | Iteration | 820 cycles at 36 lanes (420 at 72) | 772 cycles | met (the lock holds the 36-lane bound) |
 | Decode failure to first biased iteration | 256 cycles | 217 cycles | met |
 | Decode failure to final verdict | 56,000 cycles at 36 lanes (30,000 at 72) | 50,405 cycles | met (the lock holds the 36-lane bound) |
 | Lane count | 36 to 72, the count nearer 50,000 cells | 36 (120,444 cells against 127,342 at 72, trial synthesis) | set |
-| Standard cells | about 50,000 (150,000 allowed by the limits) | 113,170 after synthesis; 131,995 placed, fill, taps and macros aside | over the plan, restated in the specification |
+| Standard cells | about 50,000 (150,000 allowed by the limits) | 113,379 after synthesis; 132,533 placed, fill, taps and macros aside (run 6: 120,911) | over the plan, restated in the specification |
 | Bench, coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | pass (fifteen items, the new reset and long-recovery tests included) | met |
-| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | equivalence, structure, crossings and gate-level simulation pass; the RTL match fails on 597 registers it cannot pair, cause not found | open |
-| Scan | 16 chains, none mixing clocks, every scan flop on a chain | 16 chains of 490 to 2,265 flops, 33,982 of 33,982 scan flops on them; shift simulation through all 16 passes | met |
+| Netlist checks | equivalence, structure, crossings, gate-level simulation, RTL match | all pass | met |
+| Scan | 16 chains, none mixing clocks, every scan flop on a chain | 16 chains of 490 to 2,260 flops, 33,936 of 33,936 scan flops on them; shift simulation through all 16 passes | met |
 | Reset | no control output unknown after reset | four-state simulation passes on the synthesized and the routed netlists | met |
 | Outline | 4:1, 52% starting utilization | 514.08 x 128.52 um die, 51.7% at the start | fixed |
 | Macro orientation | upright only | mirrored pairs in R0, MY, MX and R180 | met |
-| Vt mix | SLVT at most 25% | 0% SLVT, 6.4% LVT of 131,995 cells | met |
-| Clock tree | skew and insertion within the derived limits (300 ps, 80 ps) | clk insertion 521.3 ps, setup skew 129.0 ps, hold skew 84.2 ps at SS, extracted; the sign-off command's port skew passes and its clock slew fails (114.8 ps against 60 ps at TT, 99 pins) | open |
-| Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after nine iterations in 1 h 10 min; the sign-off command's routing check finds one M4 spacing miss between VDD and a signal beside posterior bank 1's high SRAM | open |
-| DRC | the kit's deck clean | 2 markers of M4.S.1; the power grid's M6.W.2 markers are gone | open |
-| LVS | clean | passes, before and after the Vt ECO | met |
-| Slew | Liberty's and the SDC's limits | no pin over at sign-off after the Vt ECO (before it 5 pins over 320 ps at SS, worst 323.4 ps) | met |
+| Vt mix | SLVT at most 25% | passes, 0% SLVT | met |
+| Clock tree | skew and insertion within the derived limits (300 ps, 80 ps) | clk insertion 533.2 ps, setup skew 131.0 ps, hold skew 135.1 ps at SS, extracted (setup skew 79.6 ps at FF passes); the sign-off command's port skew passes and its clock slew fails (60.8 ps against 60 ps at TT, 8 pins) | open |
+| Routing on M1 to M7 | no overflow, no short or open | global route without overflow at a 0.20 layer adjustment (the platform's 0.25 missed three times); detailed route to no violation after thirteen iterations in 1 h 17 min; the sign-off command's routing check passes | met |
+| DRC | the kit's deck clean | no marker | met |
+| LVS | clean | passes | met |
+| Slew | Liberty's and the SDC's limits | no pin over at sign-off (the Vt ECO mended 5 pins) | met |
 | IR drop | 3% with 3 mW per SRAM, M9 straps as the block's pins | passes | met |
 | Antenna | no violation | 0 in the flow's check after detailed route; the sign-off command has no antenna rules for ASAP7 | met in the flow's check |
-| Hand-off views | read back by the tools that use them | every read-back passes but the Liberty models' earliest clock-to-output, up to 112.4 ps later than the flat block's at SS | open |
+| Hand-off views | read back by the tools that use them | every read-back passes; the Liberty models match the flat block's timing within 0.01 ps at SS, TT and FF, earliest clock-to-output included | met |
 
 ## Status
 
@@ -73,35 +67,34 @@ floorplan and scan rules; the fixed outline; the project's own sign-off
 scripts; the hand-off views with their read-backs (`make views`,
 `make check-views`), the sustained-workload record (`runs/workload.rst`)
 and the integration notes (`doc/integration.rst`); proofs that the two
-surviving mutants change no port (`runs/mutant_proofs.rst`). On run 8's
-route: LVS, IR drop, port skew, equivalence, gate-level simulation,
-crossings, scan (chains and shift) and the floorplan rules pass, and setup
-and slew pass after the Vt ECO.
+surviving mutants change no port (`runs/mutant_proofs.rst`). On run 9's
+route: setup, slew, routing, DRC, LVS, IR drop, port skew, equivalence, the
+RTL match, gate-level simulation, crossings, scan (chains and shift), the
+floorplan rules and the views pass.
 
-Open (each with its row in `signoff/pending`):
+Open (each with its row in `signoff/pending`, the cell count in the table
+above):
 
-- Hold: -0.8 ps at FF on one SRAM address pin, whose path has no LVT cell
-  for the Vt ECO to slow down.
-- Clock slew: 99 clock pins at TT behind the clock gates' copies, ICGx5
-  cells that drive up to 32 registers each.
-- Routing and DRC: one M4 spacing miss between VDD and a signal wire beside
-  posterior bank 1's high SRAM (the routing check), at the spot of the 2
-  M4.S.1 markers (the DRC deck), not yet traced.
-- The RTL match (`rtl`): 597 registers that the check cannot pair, cause
-  not found; equivalence and gate-level simulation pass.
-- The clock tree's insertion (521 ps) and skew (129 ps) against the
-  project's limits of 300 and 80 ps.
-- The Liberty models' earliest clock-to-output.
+- Hold: -4.7 ps at FF on 3 scan hops between copies of one clock gate,
+  which the Vt ECO cannot slow down.
+- Clock slew: 60.8 ps at TT on 8 clock pins behind one clock gate copy.
+- The clock tree's insertion (533 ps) and skew (131 ps setup, 135 ps hold
+  at SS) against the project's limits of 300 and 80 ps, worse than run 6's
+  513 and 126 ps.
+- The placed cells, 132,533 against run 6's 120,911 and the plan's 50,000,
+  of which about 9,200 are hold-delay buffers on hops between copies of one
+  clock gate (`runs/run9_issue26.rst`).
 - The flow's memory: the detailed route's batches peak at 47 GB, which
   needs the swap file that `make` does not set up (with jemalloc, memory
-  falls back to about 5 GB between batches and run 8 used no swap).
+  falls back to about 7 GB between batches, and run 9 used about 1 GB of
+  swap).
 - Release 1.0 waits for SIGNOFF PASS.
 
 RTL freeze: the RTL was frozen at commit `08ccbc2`, and the outline is fixed
 from its synthesis (specification, RTL freeze and outline). An RTL change
 after the freeze needs a reason from a report, a review finding or a failing
 test, and is listed here. One has been made, at commit `9be5931`, and the
-layout was built again from its synthesis (run 8):
+layout was built again from its synthesis (runs 8 and 9):
 
 - `llr_ready` and `dec_valid` are held low while the port units are in
   reset. They are flops that the port units' reset clears one edge after it
@@ -115,7 +108,7 @@ layout was built again from its synthesis (run 8):
   `dec_ready` exceed; the bench's recovery and backpressure runs read
   14,328 and 3,709 before the change and 68,806 and 69,245 after it.
 
-Known weaknesses: the block holds about 132,000 placed cells against the
+Known weaknesses: the block holds about 133,000 placed cells against the
 plan's 50,000; the 7-bit posterior and 5-bit magnitudes diverge from a
 wider decoder unless the channel scale is low (review finding D1); one
 mutant in the "all" draw survives (the macro wrappers' pending-read reset)
@@ -125,9 +118,10 @@ proves that neither changes a port from reset with `test_mode` low
 both because its own proof does not finish on the flat block, and scan mode
 is not covered by the proofs; the UC collector's placed slack moves by up
 to 389 ps between floorplans (`runs/control_placement.rst`); the two SRAM
-wrappers repeat each other; the enable register copies (34 of them since run 8) share one next-state
-net; the Vt ECO's results come from a flow variant of its own on run 8's
-route, not from one `make signoff`; the scripts of the routed ECO that adds
+wrappers repeat each other; the enable register copies (32 of them in run 9) share one next-state
+net; the earliest clock-to-output arcs of the timing models are exact only
+where the parent adds no load, and carry `sdf_cond : "1'b1"`, which only
+keeps OpenSTA from merging them with the latest arcs; the scripts of the routed ECO that adds
 cells (`flow/scripts/route_eco.tcl`, `ROUTE_ECO = 1`) stay in the tree,
 unused, and ran last at commit `be89642` on run 6's route; the history of
 earlier runs (the clean rebuild, the H-tree run, run 4 and the
