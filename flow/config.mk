@@ -122,9 +122,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
 # Gates over this load (fF, slow corner, estimated) get the larger cell once
-# placed (clock_leaf_sizes.tcl)
+# placed (clock_leaf_sizes.tcl). At 26 fF, run 9's worst clock slew was
+# 60.8 ps at TT against 60 ps, on an ICGx5 copy of 31 flops over 20 by 16 um
+# (runs/run9_issue26.rst).
 export CLOCK_GATE_LARGE_CELL ?= ICGx8DC_ASAP7_75t_L
-export CLOCK_GATE_LARGE_LOAD ?= 26
+export CLOCK_GATE_LARGE_LOAD ?= 23
 export CLOCK_LEAF_FANOUT ?= 32
 export CLOCK_LEAF_SPAN ?= 30
 export CLOCK_ENABLE_FANOUT ?= 48
@@ -248,6 +250,15 @@ export ROUTE_ECO = vt
 export VT_ECO_SETUP_MARGIN = 20
 export VT_ECO_HOLD_MARGIN = 3
 export VT_ECO_SETUP_ROOM = 40
+# VT_ECO_HOLD_BUFFERS = 1 puts HOLD_DELAY_CELL buffers ahead of the inputs
+# still under VT_ECO_HOLD_MARGIN once the swaps are done, where setup keeps
+# VT_ECO_SETUP_ROOM: one for every HOLD_DELAY_STEP ps short of
+# VT_ECO_HOLD_BUFFER_MARGIN. They are placed with every other cell locked,
+# and only their nets are routed again (route_eco_vt_apply.tcl). Run 9's
+# swaps left 11 inputs under 3 ps, the worst -4.7 ps, each with over 270 ps
+# of setup slack.
+export VT_ECO_HOLD_BUFFERS = 1
+export VT_ECO_HOLD_BUFFER_MARGIN = 8
 
 # Finishing
 # The fakeram macros have no layout of their own.

@@ -21,22 +21,151 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins freed"
 
 # Split the clock gates into compact leaf clusters
 # A gate then drives its flops directly, so every gated branch is one
-# level deep and the tree builder balances the gates as plain sinks. Each
-# gate's flops are cut in halves along the longer side of their box until a
-# part holds at most CLOCK_LEAF_FANOUT flops within CLOCK_LEAF_SPAN um.
-proc split_sinks {sinks limit span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
+# level deep and the tree builder balances the gates as plain sinks. A hop
+# from one copy of a gate to another carries the skew between the copies.
+# On run 9's final database (copies cut by position alone) 4,915 of 6,929
+# scan inputs and 3,462 of 6,248 data inputs fed straight from a flop of
+# another copy of the same gate had hold buffers, most of the latter in the
+# lane FIFOs' shift stages, against 1,496 of 33,336 such inputs fed from
+# the same copy. So a gate's flops are first strung into paths along their
+# data inputs (a flop whose D comes, through buffers and inverters alone,
+# from another flop of the same gate follows it), and each path is cut into
+# pieces of at most CLOCK_LEAF_FANOUT flops within CLOCK_LEAF_SPAN um. The
+# pieces are then cut in halves by count along the longer side of their box
+# until a part holds at most CLOCK_LEAF_FANOUT flops within CLOCK_LEAF_SPAN
+# um; a gate without such paths is split flop by flop, as before.
+proc split_pieces {pieces limit span} {
+  set count 0
+  set xs {}
+  set ys {}
+  foreach piece $pieces {
+    foreach sink [lindex $piece 0] {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+      incr count
+    }
+  }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && max($width, $height) <= $span} {
-    return [list $sinks]
+  if {[llength $pieces] == 1 || ($count <= $limit && max($width, $height) <= $span)} {
+    return [list [concat {*}[lmap piece $pieces {lindex $piece 0}]]]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_sinks [lrange $sorted $half end] $limit $span]]
+  set sorted [lsort -integer -index $axis $pieces]
+  set half 0
+  set taken 0
+  foreach piece $sorted {
+    if {$half > 0 && $taken + [llength [lindex $piece 0]] > $count / 2} {
+      break
+    }
+    incr taken [llength [lindex $piece 0]]
+    incr half
+  }
+  if {$half >= [llength $sorted]} {
+    set half [expr {[llength $sorted] - 1}]
+  }
+  return [concat [split_pieces [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_pieces [lrange $sorted $half end] $limit $span]]
+}
+
+# The flop that drives a flop's D through buffers and inverters alone, or ""
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      return $source
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# String a gate's sinks into paths along their data inputs, and cut each
+# path into pieces within the fanout and span. A piece is
+# {sinks centre_x centre_y}.
+proc gate_pieces {sinks limit span} {
+  set sink_of {}
+  foreach sink $sinks {
+    dict set sink_of [[lindex $sink 0] getInst] $sink
+  }
+  set next {}
+  set has_source {}
+  foreach sink $sinks {
+    set inst [[lindex $sink 0] getInst]
+    set source [data_source $inst]
+    if {$source ne "" && $source ne $inst && [dict exists $sink_of $source]} {
+      dict lappend next $source $inst
+      dict set has_source $inst 1
+    }
+  }
+  set paths {}
+  set visited {}
+  # Heads first, then whatever a loop leaves
+  foreach pass {heads rest} {
+    foreach sink $sinks {
+      set inst [[lindex $sink 0] getInst]
+      if {[dict exists $visited $inst] || ($pass eq "heads" && [dict exists $has_source $inst])} {
+        continue
+      }
+      set path {}
+      while {$inst ne ""} {
+        dict set visited $inst 1
+        lappend path [dict get $sink_of $inst]
+        set follow ""
+        if {[dict exists $next $inst]} {
+          foreach candidate [dict get $next $inst] {
+            if {![dict exists $visited $candidate]} {
+              set follow $candidate
+              break
+            }
+          }
+        }
+        set inst $follow
+      }
+      lappend paths $path
+    }
+  }
+  set pieces {}
+  foreach path $paths {
+    set piece {}
+    foreach sink $path {
+      set trial [concat $piece [list $sink]]
+      set xs [lmap item $trial {lindex $item 1}]
+      set ys [lmap item $trial {lindex $item 2}]
+      set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      if {[llength $piece] > 0 && ([llength $trial] > $limit || $extent > $span)} {
+        lappend pieces $piece
+        set piece [list $sink]
+      } else {
+        set piece $trial
+      }
+    }
+    lappend pieces $piece
+  }
+  return [lmap piece $pieces {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $piece {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    list $piece [expr {$sum_x / [llength $piece]}] [expr {$sum_y / [llength $piece]}]
+  }]
+}
+
+# Cut a list of {iterm x y} sinks in halves by position alone
+proc split_sinks {sinks limit span} {
+  return [split_pieces [lmap sink $sinks {list [list $sink] [lindex $sink 1] [lindex $sink 2]}] $limit $span]
 }
 
 set unit [$block getDbUnitsPerMicron]
@@ -49,6 +178,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set path_pieces 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   if {$gated_net eq "NULL"} {
@@ -64,10 +194,16 @@ foreach gate $gates {
   if {[llength $sinks] == 0} {
     continue
   }
+  set pieces [gate_pieces $sinks $fanout $span]
+  foreach piece $pieces {
+    if {[llength [lindex $piece 0]] > 1} {
+      incr path_pieces
+    }
+  }
 
   # Keep the first cluster on the gate itself, and give each other one a copy
   set index 0
-  foreach cluster [split_sinks $sinks $fanout $span] {
+  foreach cluster [split_pieces $pieces $fanout $span] {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -97,7 +233,181 @@ foreach gate $gates {
     incr index
   }
 }
-puts "Clock tree: [llength $gates] clock gates, $copies leaf copies added"
+puts "Clock tree: [llength $gates] clock gates, $copies leaf copies added, $path_pieces data paths of two or more flops kept whole or cut in pieces"
+
+# Order each chain's flops copy by copy
+# The scan stage stitched each chain east along the upper half of its band
+# and back west along the lower half, window by window, and within a window
+# the flops of one clock gate after another. Once the gates are split, a hop
+# between two copies of a gate carries as much skew as a hop between gates.
+# So each half of a chain is ordered again: the clock branches (gate copies,
+# and the free clock) by the mean x of their flops in that half, along the
+# half's direction, and each branch's flops by x. The chain's last flop
+# stays last, so that no chain ends on a synchronizer's first stage. Only
+# scan inputs whose predecessor changes are connected again, to the new
+# predecessor's output net (the first flop to the scan input's net); buffers
+# left without a load are removed.
+#
+# Tree-stage trial on run 9's placement, with both changes: scan hops
+# between clock branches 16,503 as stitched (5,966 once ordered; run 9's
+# chains had 10,748 hops with its split), hold buffers of the tree stage's
+# repair 2,586 (run 9: 3,096), and register inputs under 20 ps of hold slack
+# with 150 ps of setup slack, which the hold delay step at global route
+# buffers, 7,723 at placement parasitics (run 9: 12,108).
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return free
+  }
+  return [[$driver getInst] getName]
+}
+proc order_half {flops direction} {
+  set members {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend members [clock_branch $inst] [list $inst [expr {$direction * $x}] [$inst getName]]
+  }
+  set branches {}
+  dict for {branch items} $members {
+    set sum 0
+    foreach item $items {
+      incr sum [lindex $item 1]
+    }
+    lappend branches [list $branch [expr {double($sum) / [llength $items]}]]
+  }
+  set order {}
+  foreach branch [lsort -real -index 1 [lsort -index 0 $branches]] {
+    foreach item [lsort -integer -index 1 [lsort -index 2 [dict get $members [lindex $branch 0]]]] {
+      lappend order [lindex $item 0]
+    }
+  }
+  return $order
+}
+proc order_chain {flops} {
+  set body [lrange $flops 0 end-1]
+  set count [llength $flops]
+  set upper [expr {$count - $count / 2}]
+  return [concat [order_half [lrange $body 0 [expr {$upper - 1}]] 1] \
+    [order_half [lrange $body $upper end] -1] [list [lindex $flops end]]]
+}
+proc output_net_of {inst} {
+  foreach name {QN Q} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "Clock tree: [$inst getName] drives no scan net"
+}
+proc remove_unloaded_buffers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set more {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} {
+        lappend more $input
+      }
+    }
+    set nets [lsort -unique $more]
+  }
+  return $removed
+}
+set chains_in [open $::env(RESULTS_DIR)/scan_chains.txt]
+set stitched_lines [split [read $chains_in] "\n"]
+close $chains_in
+set chain_flops {}
+foreach line $stitched_lines {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position flop]} {
+    error "Clock tree: unread line in scan_chains.txt: $line"
+  }
+  set inst [$block findInst $flop]
+  if {$inst eq "NULL"} {
+    error "Clock tree: chain $chain flop $flop is not in the design"
+  }
+  if {[llength [expr {[dict exists $chain_flops $chain] ? [dict get $chain_flops $chain] : {}}]] != $position} {
+    error "Clock tree: chain $chain position $position out of order in scan_chains.txt"
+  }
+  dict lappend chain_flops $chain $inst
+}
+set reconnected 0
+set freed_nets {}
+set chain_lines [list "# generated by flow/scripts/clock_prepare.tcl from scan_chains.txt, each half chain ordered clock branch by clock branch: chain, position, flop (scan_in feeds position 0, every stage inverts)"]
+set hops_before 0
+set hops_after 0
+dict for {chain flops} $chain_flops {
+  set order [order_chain $flops]
+  if {[lsort $order] ne [lsort $flops]} {
+    error "Clock tree: chain $chain lost or gained flops in its new order"
+  }
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[clock_branch [lindex $flops $i]] ne [clock_branch [lindex $flops [expr {$i - 1}]]]} {
+      incr hops_before
+    }
+    if {[clock_branch [lindex $order $i]] ne [clock_branch [lindex $order [expr {$i - 1}]]]} {
+      incr hops_after
+    }
+  }
+  set old_previous {}
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    dict set old_previous [lindex $flops $i] [lindex $flops [expr {$i - 1}]]
+  }
+  set scan_in_net [[[lindex $flops 0] findITerm SI] getNet]
+  if {$scan_in_net eq "NULL"} {
+    error "Clock tree: chain $chain has no scan input net"
+  }
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set inst [lindex $order $i]
+    if {$i == 0} {
+      if {$inst eq [lindex $flops 0]} {
+        continue
+      }
+      set source_net $scan_in_net
+    } else {
+      set previous [lindex $order [expr {$i - 1}]]
+      if {[dict exists $old_previous $inst] && [dict get $old_previous $inst] eq $previous} {
+        continue
+      }
+      set source_net [output_net_of $previous]
+    }
+    set si [$inst findITerm SI]
+    set old_net [$si getNet]
+    $si disconnect
+    $si connect $source_net
+    if {$old_net ne "NULL"} {
+      lappend freed_nets $old_net
+    }
+    incr reconnected
+  }
+  set position 0
+  foreach inst $order {
+    lappend chain_lines "$chain $position [$inst getName]"
+    incr position
+  }
+}
+set removed [remove_unloaded_buffers [lsort -unique $freed_nets]]
+puts "Clock tree: scan hops between clock branches $hops_before before and $hops_after after ordering by copy; $reconnected scan inputs connected again, $removed unloaded buffers removed"
 
 # Copy the enable registers of widely shared gates beside their gates
 # One fifo_enable flop drove the enables of every FIFO gate along the band,
@@ -278,11 +588,8 @@ dict for {name register_copy_list} $copies_of {
   dict set copies_of $name $order
   incr stitched [llength $order]
 }
-set chains_in [open $::env(RESULTS_DIR)/scan_chains.txt]
-set chain_lines [split [read $chains_in] "\n"]
-close $chains_in
 set chains_out [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
-puts $chains_out "# generated by flow/scripts/clock_prepare.tcl from scan_chains.txt, with the enable register copies ahead of their originals: chain, position, flop (scan_in feeds position 0, every stage inverts)"
+puts $chains_out "# generated by flow/scripts/clock_prepare.tcl from scan_chains.txt, each half chain ordered clock branch by clock branch, with the enable register copies ahead of their originals: chain, position, flop (scan_in feeds position 0, every stage inverts)"
 set listed 0
 set shift {}
 foreach line $chain_lines {

@@ -140,6 +140,37 @@ foreach round {1 2 3} {
 }
 report_worst_slack -min
 
+# Choose hold delay buffers for the misses that no swap mends
+# Each input still under VT_ECO_HOLD_MARGIN whose setup slack keeps
+# VT_ECO_SETUP_ROOM gets HOLD_DELAY_CELL buffers ahead of it, one for every
+# HOLD_DELAY_STEP ps short of VT_ECO_HOLD_BUFFER_MARGIN (three at most). They
+# are placed and routed in route_eco_vt_apply.tcl, on the database as read.
+# The endpoints are read first and timed after, since timing again deletes
+# the paths.
+set hold_buffers {}
+if {$::env(VT_ECO_HOLD_BUFFERS)} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+  set endpoints [lmap path $paths {list [get_full_name [get_property $path endpoint]] [get_property $path slack]}]
+  foreach endpoint $endpoints {
+    lassign $endpoint name hold
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {"" NULL}
+        || ![string is double -strict $setup] || $setup <= $setup_room} {
+      puts "Vt ECO: hold miss at $name ([format %.2f $hold] ps) left, setup slack $setup ps"
+      continue
+    }
+    set count [expr {min(3, max(1, int(ceil(($::env(VT_ECO_HOLD_BUFFER_MARGIN) - $hold) / double($::env(HOLD_DELAY_STEP))))))}]
+    lappend hold_buffers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count]
+    puts [format "Vt ECO: hold miss at %s (%.2f ps, setup %.1f ps) gets %d buffers" $name $hold $setup $count]
+  }
+}
+set file [open $::env(RESULTS_DIR)/5_2_route_hold_buffers.txt w]
+foreach item $hold_buffers {
+  puts $file $item
+}
+close $file
+
 # Check that only flavors changed
 lassign [netlist_snapshot] cells_after nets_after
 if {$nets_after ne $nets_before} {
@@ -202,8 +233,8 @@ set report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt w]
 puts -nonewline $report $table
 close $report
 
-# Write the swaps, and apply them to the database as read in a session of
-# its own, where the fill step reads it
+# Write the swaps, and apply them and the hold buffers to the database as
+# read in a session of its own, where the fill step reads it
 set file [open $::env(RESULTS_DIR)/5_2_route_vt_swaps.txt w]
 dict for {name cell} $cells_after {
   if {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
