@@ -165,10 +165,18 @@ Along each half it visits windows of 20 um, and within a window it takes the
 flops of one clock gate after another, because a hop between differently
 gated branches needs hold delay once the tree is built. No chain ends on the
 first stage of a synchronizer. The chain order is written to
-``scan_chains.txt``. The tree stage copies the ``fifo_enable`` register
-beside its clock gates (Clock tree) and stitches each copy into the
-original's chain, just ahead of it, and writes the order again with the
-copies to ``4_scan_chains.txt``, which the shift simulation reads.
+``scan_chains.txt``. Once the tree stage has split the clock gates (Clock
+tree), it orders each half of each chain again by clock branch: the gate
+copies, and the free clock, by the mean x of their flops in that half along
+the half's direction, and each branch's flops by x, with the chain's last
+flop kept last. A hop between two copies of one gate carries as much skew
+as a hop between gates, and on run 9's final database 4,915 of the 6,929
+scan inputs fed from another copy of their own gate had hold buffers. Only
+the scan inputs whose predecessor changes are connected again, and buffers
+left without a load are removed. The tree stage also copies the
+``fifo_enable`` register beside its clock gates and stitches each copy into
+the original's chain, just ahead of it, and writes the order with both
+changes to ``4_scan_chains.txt``, which the shift simulation reads.
 
 Clock tree
 ----------
@@ -177,13 +185,24 @@ Before the tree is built, the SRAM clock pins are taken off the clock and
 every clock gate is split into copies that each drive at most 32 flops
 within 30 um (``CLOCK_LEAF_FANOUT``, ``CLOCK_LEAF_SPAN``), placed at the
 middle of their flops, so that every gated branch is one gate deep. A
+gate's flops are first strung into paths along their data inputs: a flop
+whose D comes, through buffers and inverters alone, from another flop of the
+same gate follows it, as the lane FIFOs' shift stages do. Each path is cut
+into pieces within the fanout and span, and the pieces are cut in halves by
+count along the longer side of their box until each part fits; a gate
+without such paths is cut flop by flop. On run 9's final database, cut by
+position alone, 3,462 of the 6,248 data inputs fed straight from a flop of
+another copy of the same gate had hold buffers, against 29 of the 10,169
+fed from the same copy. A
 register that drives the enables of more than 48 gates
 (``CLOCK_ENABLE_FANOUT``), directly or through one inverter, is copied
 beside each cluster of those gates with all its inputs on the original's
 nets, so that each copy follows the original in every mode. The enables are
 then buffered again and the gates are sized to ``ICGx5`` (LVT). Once the
-flops are legal, a gate whose load exceeds 26 fF at SS by the placement
-estimate becomes ``ICGx8DC`` (``CLOCK_GATE_LARGE_LOAD``). Its clock pin takes
+flops are legal, a gate whose load exceeds 23 fF at SS by the placement
+estimate becomes ``ICGx8DC`` (``CLOCK_GATE_LARGE_LOAD``, 23 fF; at 26 fF
+run 9's worst clock slew, 60.8 ps at TT against 60 ps, was on an ``ICGx5``
+copy of 31 flops). Its clock pin takes
 5.7 fF against 2.1 fF, so only the heaviest gates get it.
 
 The core clock's tree is built by position (``clock_tree.tcl``). The
@@ -394,6 +413,20 @@ repair, which takes the routed database's guides as global routes and
 crashed in the router's callbacks. On run 8's route it swapped 292 cells
 and took setup from -31.1 to +21.3 ps and slew from 5 pins to none by its
 own extraction (``runs/run8_rtl_change.rst``).
+
+With ``VT_ECO_HOLD_BUFFERS = 1`` the stage then gives each input still under
+the hold margin, where setup keeps ``VT_ECO_SETUP_ROOM``, ``HOLD_DELAY_CELL``
+buffers ahead of it, one for every ``HOLD_DELAY_STEP`` ps short of
+``VT_ECO_HOLD_BUFFER_MARGIN`` (8 ps). The choice is made in the extracted
+session and written to ``5_2_route_hold_buffers.txt``;
+``route_eco_vt_apply.tcl`` then reads the detailed route's database as it
+was written, applies the swaps, places the buffers beside their inputs with
+every other cell locked, takes the wires off the inputs' old nets, routes the
+changed nets globally (``global_route -start_incremental`` and
+``-end_incremental``), and runs the detailed router, which keeps every other
+net's wires. The session is a fresh one because the extraction reorders
+each net's wire and drops the router's patches. Run 9's swaps left 11
+inputs under 3 ps, the worst -4.7 ps, each with over 270 ps of setup slack.
 
 Run time and memory
 -------------------

@@ -433,3 +433,12 @@ setup in ps. A dash marks a figure that the stage does not give.
      - 0 at 0.20
      - 0; routing and LVS clean
      - 22,468
+   * - Run 10 (partial), gates split along data paths, chains ordered by gate copy (``run10_partial.rst``)
+     - 8b52449
+     - tree stage to a detailed route with no violation on run 9's placement; no routed ECO, fill or sign-off run
+     - +17.07 (global route)
+     - 0
+     - +8.42 (global route)
+     - 0 at 0.20
+     - 0 (detailed route)
+     - 

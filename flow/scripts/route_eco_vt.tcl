@@ -242,5 +242,46 @@ dict for {name cell} $cells_after {
   }
 }
 close $file
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco_vt_apply.tcl >@ stdout 2>@ stderr
+# The detailed router can stop on a pin without an access point (DRT-1231)
+# on a net that the ECO did not touch. Each later attempt routes the nets of
+# the pins so named again, three attempts at most; if all fail, the swaps
+# alone are applied and the hold buffers are left out, which the log says.
+set reroute_file $::env(RESULTS_DIR)/5_2_route_eco_reroute.txt
+file delete $reroute_file
+set reroute {}
+set applied 0
+for {set attempt 1} {$attempt <= 3 && !$applied} {incr attempt} {
+  set apply_log $::env(LOG_DIR)/5_2_route_eco_apply_$attempt.log
+  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+    $::env(FLOW_SCRIPTS)/route_eco_vt_apply.tcl > $apply_log 2>@1}]
+  set file [open $apply_log]
+  set text [read $file]
+  close $file
+  puts -nonewline $text
+  if {!$failed} {
+    set applied 1
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    puts "Vt ECO: attempt $attempt failed without a pin to route again"
+    break
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    lappend reroute [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+  }
+  set reroute [lsort -unique $reroute]
+  set file [open $reroute_file w]
+  foreach item $reroute {
+    puts $file $item
+  }
+  close $file
+  puts "Vt ECO: attempt $attempt stopped on [llength $reroute] pins without access; their nets are routed again"
+}
+if {!$applied} {
+  puts "Vt ECO: the hold buffers could not be routed; the swaps alone are applied"
+  set ::env(VT_ECO_SWAPS_ONLY) 1
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco_vt_apply.tcl >@ stdout 2>@ stderr
+}
 step_done "Vt swaps and write"

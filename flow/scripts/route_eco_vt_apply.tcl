@@ -32,6 +32,10 @@ puts "Vt ECO: $swaps swaps applied to the detailed route's database"
 set file [open $::env(RESULTS_DIR)/5_2_route_hold_buffers.txt]
 set hold_buffers [lmap line [split [read $file] \n] {expr {$line eq "" ? [continue] : $line}}]
 close $file
+if {[info exists ::env(VT_ECO_SWAPS_ONLY)] && $::env(VT_ECO_SWAPS_ONLY)} {
+  puts "Vt ECO: swaps only, the [llength $hold_buffers] hold buffers left out"
+  set hold_buffers {}
+}
 if {[llength $hold_buffers] > 0} {
   set_thread_count $::env(NUM_CORES)
   source [expr {[info exists ::env(FASTROUTE_TCL)] ? $::env(FASTROUTE_TCL) : "$::env(PLATFORM_DIR)/fastroute.tcl"}]
@@ -67,6 +71,10 @@ if {[llength $hold_buffers] > 0} {
       dict set touched [$delayed getName] 1
     }
   }
+  # Two free sites on each side keep the new buffers from abutting a cell:
+  # abutted, the router found no access point on neighbouring scan enable
+  # pins (DRT-1231) in the first trial on run 9's route.
+  set_placement_padding -instances [lmap buffer $added {$buffer getName}] -left 2 -right 2
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
@@ -79,6 +87,30 @@ if {[llength $hold_buffers] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  # Nets of pins on which an earlier attempt's router found no access point
+  # (DRT-1231, listed by route_eco_vt.tcl) lose their wires too, and are
+  # connected again so that the global router routes them.
+  set reroute_file $::env(RESULTS_DIR)/5_2_route_eco_reroute.txt
+  if {[file exists $reroute_file]} {
+    set file [open $reroute_file]
+    foreach line [split [read $file] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "Vt ECO: no pin $pin_name on $inst_name to route again"
+      }
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      dict set touched [$net getName] 1
+      puts "Vt ECO: net [$net getName] of $inst_name/$pin_name routed again"
+    }
+    close $file
+  }
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {

@@ -88,6 +88,14 @@ above):
   needs the swap file that `make` does not set up (with jemalloc, memory
   falls back to about 7 GB between batches, and run 9 used about 1 GB of
   swap).
+- Run 10 (commit `8b52449`, `runs/run10_partial.rst`) splits the clock
+  gates along data paths and orders the scan chains by gate copy; it was
+  routed with no violation and took about 5,400 fewer hold buffers than
+  run 9, but its routed ECO, fill and sign-off run were not run, so none of
+  the figures above comes from it. The routed ECO's new hold buffers have not
+  been routed yet: both trials on run 9's route stopped on pins without an
+  access point (`DRT-1231`), and the retry that routes those nets again has
+  not been seen to work.
 - Release 1.0 waits for SIGNOFF PASS.
 
 RTL freeze: the RTL was frozen at commit `08ccbc2`, and the outline is fixed
